@@ -100,7 +100,8 @@ phase_report = $(PHASE_ORFS_LATE) run RUN_SCRIPT=$(PHASE_SCRIPTS)/report_stage.t
 PHASE_CTS_INPUTS = $(call phase_config_upto,global route) $(PHASE_WORK)/place.hash \
   $(PHASE_SCRIPTS)/cts_partition.tcl $(PHASE_SCRIPTS)/post_cts.tcl \
   $(PHASE_SCRIPTS)/clock_arrivals.tcl $(PHASE_SCRIPTS)/report_stage.tcl
-PHASE_ROUTE_INPUTS = $(call phase_config_upto,final report) $(PHASE_WORK)/cts.hash
+PHASE_ROUTE_INPUTS = $(call phase_config_upto,final report) $(PHASE_WORK)/cts.hash \
+  $(PHASE_SCRIPTS)/post_grt.tcl
 PHASE_FINAL_INPUTS = $(call phase_config_upto,views) $(PHASE_WORK)/route.hash \
   $(PHASE_SCRIPTS)/final_report_setup.tcl $(PHASE_SCRIPTS)/route_image.tcl
 PHASE_VIEWS_INPUTS = $(PHASE_CONFIG) $(PHASE_WORK)/final.hash $(PHASE_SCRIPTS)/write_views.tcl

@@ -102,10 +102,7 @@ export HOLD_SLACK_MARGIN = 10
 endif
 
 # global route
-
-# detailed route
-
-# fill
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/post_grt.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/final_report_setup.tcl

@@ -4,6 +4,36 @@ set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
 set reference $::env(CLOCK_PAD_REFERENCE)
 
+# Remove tie cells that drive nothing. The scan swap and stitch leave those
+# that held the clock gates' test enables and scan_out low, and the written
+# netlist would join the two on nets named scan_out[0] and scan_out[1] to
+# the ports.
+set dead {}
+foreach inst [$block getInsts] {
+  if { ![string match TIE* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set nets {}
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set net [$iterm getNet]
+      lappend nets $net
+      incr loads [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+    }
+  }
+  if { $loads == 0 } {
+    lappend dead $inst $nets
+  }
+}
+foreach {inst nets} $dead {
+  puts "Removed [$inst getName], which drives nothing"
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
 # read the constraints against the built tree
 set ::clock_tree_built 1
 source $::env(SOURCE_SDC_FILE)
@@ -73,6 +103,10 @@ estimate_parasitics -placement
 
 # repair setup and hold at both corners
 repair_timing_helper
+
+# Repair hold on its own, because the combined repair keeps the setup margin
+# and refuses hold buffers on paths with less setup slack than that.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

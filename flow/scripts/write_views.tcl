@@ -1,6 +1,6 @@
 # Timing views and abstract
 source $::env(SCRIPTS_DIR)/util.tcl
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
 file mkdir $::env(VIEWS_DIR)
 
@@ -27,8 +27,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # write the Liberty view
-set lib_file $::env(VIEWS_DIR)/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+set lib_file $::env(VIEWS_DIR)/${design}_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $lib_file
 puts "Wrote $lib_file"
 
 # write the abstract in one of the sessions
