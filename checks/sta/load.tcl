@@ -1,0 +1,56 @@
+# Timing session setup
+
+proc require { label path } {
+  if { ![file readable $path] } {
+    error "$label missing: $path"
+  }
+}
+
+proc setting { name } {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+set design [setting CHECK_DESIGN]
+set mode [setting CHECK_MODE]
+set corner [setting CHECK_CORNER]
+puts "load: $design, $mode mode, $corner corner"
+
+# read the corner's libraries
+foreach library [setting CHECK_LIBERTY] {
+  require "liberty" $library
+  read_liberty $library
+}
+
+# read and link the netlists
+foreach netlist [setting CHECK_NETLIST] {
+  require "netlist" $netlist
+  read_verilog $netlist
+}
+link_design $design
+puts "load: linked [llength [get_cells -hierarchical *]] instances"
+
+# Read the SDC as after the tree, so its port delays take the reference
+# pin nearest the mean clock arrival.
+set ::clock_tree_built 1
+set sdc [setting CHECK_SDC]
+require "SDC" $sdc
+read_sdc $sdc
+
+# annotate the top and each partition instance
+set spef [setting CHECK_SPEF]
+require "SPEF" $spef
+read_spef $spef
+if { [info exists ::env(CHECK_PARTITION_SPEF)] && $::env(CHECK_PARTITION_SPEF) ne "" } {
+  require "partition SPEF" $::env(CHECK_PARTITION_SPEF)
+  foreach instance [setting CHECK_PARTITION_INSTANCES] {
+    if { [get_cells -quiet $instance] eq "" } {
+      error "partition instance $instance not found in $design"
+    }
+    read_spef -path $instance $::env(CHECK_PARTITION_SPEF)
+  }
+}
+set_propagated_clock [all_clocks]
+puts "load: clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
