@@ -46,10 +46,10 @@ set register_port [at_mean_arrival clk_cfg]
 # has no clock and only the synchronizer's first stage takes it.
 set_max_delay -ignore_clock_latency 904.22 -from [get_ports sync]
 set_false_path -hold -from [get_ports sync]
-# Bound both resets to one clk_cfg cycle and drop their hold (removal) checks,
-# because they assert asynchronously and release through synchronizers. The
-# bound leaves room for the 5 ns output budgets of the handshakes that they force low.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n rst_cfg_n}]
+# Bound each reset to one cycle of the fastest clock that samples it and drop
+# its hold check, because only the reset synchronizers' first stages take it.
+set_max_delay -ignore_clock_latency 904.22 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
 
 # Register port crossing
@@ -60,7 +60,7 @@ set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 3616.88 -from [get_clocks clk_cfg] -to [get_clocks {clk_f clk_h clk_q}]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks {clk_f clk_h clk_q}]
 # Bound the paths back to one clk_cfg cycle and drop their hold checks, for the
-# same reason. The read data and the acknowledge's reset term are qualified by cfg_ack.
+# same reason. The read data is qualified by cfg_ack.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks {clk_f clk_h clk_q}] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks {clk_f clk_h clk_q}] -to [get_clocks clk_cfg]
 

@@ -2,7 +2,9 @@ Thetford-DPD design review
 ==========================
 
 The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each finding below was shown
+and read only the requirements and the plan. Rows R14 to R16 come from a
+second reading of the plan after the RTL was written, and each was seen to
+fail in the named bench run before its fix. Each finding below was shown
 with a concrete failing case. The table gives that case, its severity, how
 the design answers it, and the test or run that covers it. Bench runs are
 named by their plusargs in the top's ``design.json``. The state of each
@@ -131,8 +133,10 @@ covering test is kept in the README's table of open items.
      - A swap fires only after the load's last shadow write, and STATUS shows
        ``load_busy``. Loads have priority over stream writes and hold
        ``adapt_in_ready`` low while they read the library.
-     - bench run ``+test=swap``: arm during a load, and a stream write to
-       the set being loaded, each with the outcome that the interface states
+     - bench run ``+test=swap``: arm during a load, a stream write to the
+       set being loaded, and a LOAD performed in every clk_q cycle from 12
+       clk_f cycles before to 12 after the edge at which an armed swap fires,
+       each with the outcome that the interface states
    * - R13
      - ``adapt_in_ready`` from a synchronously reset flop stays high for up
        to one clk_q cycle after ``rst_n`` falls, so a beat can be taken in
@@ -143,3 +147,53 @@ covering test is kept in the README's table of open items.
      - bench runs ``+test=reset``: ``rst_n`` and ``rst_cfg_n`` asserted in
        each cycle of a stream beat and a register handshake, alone and
        together
+   * - R14
+     - ``rst_n`` falls just before a clk_q edge while a beat is written.
+       ``adapt_in_ready``, forced low by the asynchronously asserted reset,
+       falls inside the adaptation processor's setup window, and the same
+       edge reaches the data inputs of synchronously reset flops and the
+       library SRAM inside theirs, so the neighbour, the write and the
+       pointer can disagree. ``cfg_ack`` falls towards clk_cfg the same way.
+     - high
+     - Each reset synchronizer takes assertion as well as release on its own
+       clock, and no flip-flop has an asynchronous reset. Ready, valid and
+       acknowledge are forced low by the registered reset, in the cycle in
+       which the synchronous resets act.
+     - bench runs ``+test=reset``: every change of ``adapt_in_ready`` and
+       ``adapt_out_valid`` at a clk_q edge and of ``cfg_ack`` at a clk_cfg
+       edge, ``rst_n`` early in each clk_f cycle of a beat and 27 ps before
+       its edge, and the library sets written around the resets checked at
+       the outputs
+   * - R15
+     - ``rst_n`` on one chain after ``sync`` has aligned all four. The
+       dividers clear and restart at whichever clk_f edge the release
+       reaches, so clk_h can be one clk_f cycle out of step with the other
+       chains until the next ``sync``, and while ``rst_n`` is held clk_h and
+       clk_q stop, so their synchronous resets see no edge.
+     - medium
+     - The dividers and the ``sync`` synchronizer have no reset, so only
+       ``sync`` sets the phase. A ``sync`` lets the dividers count on to the
+       state that holds both clocks low and wait there until ``S+6``, which
+       only stretches a cycle, leaves an aligned chain untouched and settles
+       an unknown start. The start-up sequence gives ``sync`` before the
+       resets are released.
+     - bench run ``+test=sync``: ``rst_n`` falling and rising at each clk_f
+       phase of clk_q after alignment, with every clk_h and clk_q period
+       checked through it, and each realignment's hold checked against the
+       phase it started from (0 on an aligned chain). Every run starts with
+       ``sync`` inside the power-on reset and checks the rise at ``S+6``
+   * - R16
+     - ``rst_n`` while ``cfg_ack`` is high and ``cfg_req`` is still held. The
+       front end drops the request and raises it again after the reset, so
+       the access runs a second time on the reset registers and ``cfg_ack``
+       falls and rises again while ``cfg_req`` is high.
+     - medium
+     - ``rst_n`` no longer touches the handshake. The clk_q side performs an
+       access only out of reset, a request pending at reset is performed
+       after release, and one performed before it keeps its own
+       acknowledge and read data. The minimum lengths are 3 clk_q cycles
+       for ``rst_n`` and 3 clk_cfg cycles for ``rst_cfg_n``.
+     - bench runs ``+test=reset``: a READOUT write held past its
+       acknowledge through ``rst_n``, and ``rst_n`` in its return phase,
+       with no second readout, ``cfg_ack`` held until ``cfg_req`` falls and
+       the next read answered on its own

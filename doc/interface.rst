@@ -137,7 +137,8 @@ that LIB_PTR names and then increments ``LIB_PTR[7:0]``, wrapping from 255 to
 A write of LOAD with bit 8 or 9 set starts a load of set ``LOAD[6:0]`` into
 the shadow banks of the selected branches. ``load_busy`` is high from the
 write until the last shadow word is written, at most 8 clk_q cycles after the
-load starts.
+load starts. While a swap of one of its branches is pending the load waits,
+and ``load_busy`` stays high.
 
 Swaps are armed by writing SWAP. An armed swap fires at the first slot start
 after it is armed and after any load of its branch has finished: the active
@@ -173,9 +174,11 @@ CAPTURE written while a capture is pending or busy     no effect
 Input stream (library writes)
 -----------------------------
 
-``adapt_in_ready`` is low while ``rst_n`` is asserted (forced asynchronously),
-for the first 16 clk_f cycles after its release, and while a load reads the
-library. Otherwise it is high, and one beat is taken per clk_q cycle.
+``adapt_in_ready`` is low while the clk_q logic is in reset, for two more
+clk_q cycles after that, and while a load reads the library. It falls at the
+second clk_q edge after ``rst_n`` falls and rises at the fourth after
+``rst_n`` rises (one edge later for an edge inside the synchronizer's setup
+window). Otherwise it is high, and one beat is taken per clk_q cycle.
 
 Output stream (capture readout)
 -------------------------------
@@ -186,24 +189,35 @@ A readout sends the 1,536 words of the capture buffer in order: address 0 to
 group's 384 bits from the least significant end. A word is transferred at a
 clk_q edge with ``adapt_out_valid`` and ``adapt_out_ready`` both high. While
 ``adapt_out_ready`` is low, ``adapt_out_valid`` and ``adapt_out_data`` hold.
-At most one word is sent per clk_q cycle. ``adapt_out_valid`` is forced low
-asynchronously while ``rst_n`` is asserted. A readout of a buffer that holds
-no capture returns what the SRAMs hold.
+At most one word is sent per clk_q cycle. ``adapt_out_valid`` is low while the
+clk_q logic is in reset, and a reset ends a readout, also one whose word
+waits for ``adapt_out_ready``. A readout of a buffer that holds no capture
+returns what the SRAMs hold.
 
 Resets seen from the other domain
 ---------------------------------
 
-==============================  ======================================================================================
-case                            outcome
-==============================  ======================================================================================
-``rst_n`` low, request pending  ``cfg_ack`` stays low. After release the request is performed and acknowledged
-``rst_n`` low, stream beat      ``adapt_in_ready`` and ``adapt_out_valid`` fall at once, and no beat is taken or sent
-``rst_cfg_n`` low               ``cfg_ack`` falls at once. A request in flight may or may not have been performed, and
-                                you repeat it after release. The clk_q registers keep their values
-both low                        as ``rst_n`` low. Each can be released in either order
-==============================  ======================================================================================
+===================================  ======================================================================================
+case                                 outcome
+===================================  ======================================================================================
+``rst_n`` low, request pending       ``cfg_ack`` stays low. After release the request is performed and acknowledged
+``rst_n`` low, request performed     the access is not performed again. ``cfg_ack`` and ``cfg_rdata`` stay until you lower
+                                     ``cfg_req``, and the reset clears a write's effect
+``rst_n`` low, stream beat           ``adapt_in_ready`` and ``adapt_out_valid`` fall at the second clk_q edge after
+                                     ``rst_n`` falls. A beat at an earlier edge is taken and written, and none after it
+``rst_cfg_n`` low                    ``cfg_ack`` falls at the second clk_cfg edge after ``rst_cfg_n`` falls. A request in
+                                     flight may or may not have been performed, and you repeat it after release. The
+                                     clk_q registers keep their values
+both low                             as each alone. Each can be released in either order
+===================================  ======================================================================================
 
-From the third clk_f edge after ``rst_n`` falls, through the reset and until
+A request counts as performed at the clk_q edge at which the clk_q side takes
+it, which you see only by its ``cfg_ack``. A write acknowledged after
+``rst_n`` falls may therefore have been cleared by the reset, and you repeat
+it once the block is ready. ``phase_h`` and ``phase_q`` keep running through
+``rst_n``.
+
+From the fifth clk_f edge after ``rst_n`` falls, through the reset and until
 the words of the first valid group after it, both DAC outputs carry zero data
 with valid low. After ``rst_n`` the library and capture SRAMs hold their
 contents, and all shadow and active banks hold zero coefficients, so the

@@ -148,9 +148,19 @@ Divider alignment
 ``sync`` is asynchronous and passes a two-stage synchronizer on clk_f. Let
 ``S`` be the first clk_f edge at which the first stage samples ``sync`` high
 after sampling it low. clk_h and clk_q then rise together at clk_f edge
-``S+6``. To get there the dividers hold their state for 0 to 3 clk_f cycles,
-so a realignment only stretches a clk_h or clk_q cycle and never shortens
-one. A rising edge of ``sync`` during a hold is ignored.
+``S+6``. To get there the dividers count on to the state that holds both
+clocks low and wait in it, for 0 to 3 clk_f cycles. A realignment therefore
+only stretches a clk_h or clk_q cycle and never shortens one, and a chain that
+is already aligned does not wait, so a repeated ``sync`` leaves its clocks
+untouched. A rising edge of ``sync`` that the first stage samples within three
+clk_f cycles of ``S`` is ignored.
+
+The dividers and the ``sync`` synchronizer have no reset. clk_h and clk_q run
+through ``rst_n`` at the phase that ``sync`` set, and only ``sync`` changes
+it. The dividers count from any power-up state. From the fifth clk_f edge
+after clk_f starts no clk_h or clk_q cycle is shorter than its period. Before
+that, an alignment left half done in the power-up state can give one short
+cycle, while ``rst_n`` is still low (see "Start-up").
 
 The crossing registers take a sample only in the first two clk_f cycles of a
 clk_h cycle. A stretched clk_h cycle therefore gives each held clk_f cycle an
@@ -190,33 +200,74 @@ Resets
 ------
 
 ``rst_n`` resets the clk_f, clk_h and clk_q logic and ``rst_cfg_n`` the
-register port's clk_cfg front end. Both assert asynchronously. The reset
-unit has one two-stage synchronizer per domain, with asynchronous assertion
-and synchronous release. The datapath uses the synchronized resets as
-synchronous resets, because no ASAP7 scan flip-flop has an asynchronous
-reset.
+register port's clk_cfg front end. The reset unit passes each of them
+through a two-stage synchronizer in every domain that it resets, for
+assertion as well as release. A domain therefore enters reset at the second
+edge of its own clock after the reset input falls and leaves it at the
+second edge after it rises, or one edge later when the input changes inside
+the first stage's setup window. No flip-flop has an asynchronous reset, and
+the logic uses the synchronized resets as synchronous resets, because no
+ASAP7 scan flip-flop has an asynchronous reset.
 
-While the clk_f domain is in reset the dividers are held with clk_h and clk_q
-low. They restart together with a full clk_h and clk_q cycle once the clk_f
-synchronizer releases, and the clk_h and clk_q synchronizers then release
-after two edges of their own clock, so every synchronous reset acts on at
-least two clock edges. Every clock gate is open while its domain is in reset.
+``adapt_in_ready`` and ``adapt_out_valid`` are forced low by the registered
+clk_q reset and ``cfg_ack`` by the registered clk_cfg reset, in the same
+cycle in which the synchronous resets act. No port accepts or offers a
+transfer while the logic behind it is in reset, and every port signal
+changes only just after an edge of its own clock, also when a reset input
+falls. A beat at a clk_q edge before the clk_q logic enters reset is taken
+and written to the library as usual.
 
-=============  ==============================  ==============================================================
+The dividers are not reset (see "Divider alignment"), so clk_h and clk_q keep
+running and every synchronous reset sees the edges of its own clock. Every
+clock gate is open while its domain is in reset.
+
+=============  ==============================  ===============================================================
 reset          minimum low time                block is ready
-=============  ==============================  ==============================================================
-``rst_n``      4 clk_f cycles                  for register and stream transfers 16 clk_f cycles after release
-``rst_cfg_n``  2 clk_cfg cycles                for a new request 2 clk_cfg cycles after release
-=============  ==============================  ==============================================================
+=============  ==============================  ===============================================================
+``rst_n``      12 clk_f cycles (3 clk_q)       for register and stream transfers 16 clk_f cycles after release
+``rst_cfg_n``  3 clk_cfg cycles                for a new request 3 clk_cfg cycles after release
+=============  ==============================  ===============================================================
 
-``adapt_in_ready``, ``adapt_out_valid`` and ``cfg_ack`` are forced low by the
-asynchronously asserted reset, so no port accepts or offers a transfer while
-the logic behind it is in reset. What each domain sees while the other is in
-reset is given in *Thetford-DPD interface*.
+Three clk_q cycles put ``rst_n`` across at least two clk_q edges clear of the
+first stage's setup window, so the clk_q reset acts on at least two edges,
+and the clk_f and clk_h resets on more. ``rst_n`` leaves the register port's
+handshake alone, so its length does not depend on clk_cfg. Three clk_cfg
+cycles do the same for ``rst_cfg_n``, and they also cover the return of an
+acknowledge from clk_q, which must have fallen before the port takes a new
+request. The ready time after ``rst_n`` is one clk_q cycle later when the
+release lands in the clk_q synchronizer's setup window.
 
-In shift mode (``scan_mode`` high) the synchronizers are bypassed and
-``rst_n`` and ``rst_cfg_n`` act directly. What the ports show through and after a
-reset, and the minimum reset lengths, are the same in both modes.
+Register accesses and ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's handshake is reset by ``rst_cfg_n`` alone. The clk_q side
+performs an access only while the clk_q logic is out of reset, and each
+request is performed once. A request still waiting at ``rst_n`` is performed
+after release and acknowledged then. A request that was performed before the
+clk_q logic entered reset keeps its own ``cfg_ack`` and ``cfg_rdata`` through
+the reset and is not performed again, and a write's effect is then cleared
+by the reset. The read data register is not reset.
+
+Start-up
+~~~~~~~~
+
+The dividers have no reset, so a four-state simulation leaves clk_h and clk_q
+unknown until ``sync``, and on the chip only ``sync`` puts the four chains in
+step. Start the block in this order:
+
+1. Run clk_f and clk_cfg with ``rst_n`` and ``rst_cfg_n`` low.
+2. Give ``sync`` to all four chains at once. clk_h and clk_q are known and
+   aligned from ``S+6``.
+3. Hold ``rst_cfg_n`` low for at least 3 clk_cfg cycles, and ``rst_n`` for at
+   least 5 clk_cfg cycles and at least 12 clk_f cycles after ``S+6``. The
+   longer ``rst_n`` lets the cleared request reach clk_q before the clk_q
+   logic leaves reset, because the handshake has no power-up state of its
+   own.
+4. Release the resets in either order.
+
+In shift mode (``scan_mode`` high) the reset synchronizers are bypassed, so
+``rst_n`` and ``rst_cfg_n`` act directly and the ports follow them at once.
+The minimum reset lengths are the same in both modes.
 
 Coefficient library and swap
 ----------------------------
@@ -233,7 +284,9 @@ partitions' pipeline.
 
 A swap fires only after the load that it follows has written its last shadow
 word, and a load never starts while a swap of its branch is pending, so a
-slot never mixes two sets.
+slot never mixes two sets. A load that is written while such a swap is armed
+waits, with ``load_busy`` high, until the swap has fired, wherever the write
+lands against the slot start.
 
 Capture buffer
 --------------
@@ -269,7 +322,10 @@ clk_f against divided-clock window  60 ps
 
 Insertion is measured flat, from the pin to the flip-flops. In shift mode
 ``scan_mode`` selects clk_f past both dividers and opens every gate, and the
-tester drives ``clk_f`` and ``clk_cfg`` at 100 MHz.
+tester drives ``clk_f`` and ``clk_cfg`` at 100 MHz. Change ``scan_mode``
+only while clk_f is low, and leave shift mode in a cycle in which
+``phase_h`` and ``phase_q`` are both high. Both dividers are low then, so
+the clock muxes make no extra edge.
 
 Floorplan
 ---------
@@ -338,8 +394,7 @@ Scan
 
 Every flip-flop is on a scan chain. Each partition has two chains
 (``scan_in[1:0]``, ``scan_out[1:0]``), and the top joins the partitions'
-chains to its own ports. Flip-flops with an asynchronous reset are only in
-the reset unit and the port handshakes, where a mux ahead of the data input
-puts them on a chain. No chain ends on a synchronizer's first stage, and a
-lockup latch joins chains that cross clock trees. Shift runs at 100 MHz with
+chains to its own ports. No flip-flop has an asynchronous reset. No chain
+ends on a synchronizer's first stage, and a lockup latch joins chains that
+cross clock trees. Shift runs at 100 MHz with
 ``scan_mode`` and ``scan_en`` high.

@@ -10,20 +10,11 @@ module reset_sync (
     reg stage1;
     reg stage2;
 
-    // Assert at once, release on the second edge
-    // Each flop has its own block and a plain data input, so scan can put a mux ahead of D.
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n)
-            stage1 <= 1'b0;
-        else
-            stage1 <= 1'b1;
-    end
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n)
-            stage2 <= 1'b0;
-        else
-            stage2 <= stage1;
+    // Take both edges of the reset on the clock
+    // Assertion is synchronized too, so every load of the reset changes only just after an edge of its own clock.
+    always @(posedge clk) begin
+        stage1 <= reset_n;
+        stage2 <= stage1;
     end
 
     // Bypass the chain in shift mode

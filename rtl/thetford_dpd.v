@@ -43,7 +43,6 @@ module thetford_dpd (
     wire       rst_h;
     wire       rst_q;
     wire       rst_cfg;
-    wire       rst_main_cfg;
     wire       stream_enable;
     wire [1:0] ctl_take;
     wire       clock_on;
@@ -80,7 +79,6 @@ module thetford_dpd (
         .rst_h         (rst_h),
         .rst_q         (rst_q),
         .rst_cfg       (rst_cfg),
-        .rst_main_cfg  (rst_main_cfg),
         .stream_enable (stream_enable)
     );
 
@@ -95,7 +93,6 @@ module thetford_dpd (
         .clk_cfg      (clk_cfg),
         .clk_q        (clk_q),
         .rst_cfg      (rst_cfg),
-        .rst_main_cfg (rst_main_cfg),
         .rst_q        (rst_q),
         .cfg_req      (cfg_req),
         .cfg_we       (cfg_we),

@@ -4,7 +4,6 @@ module top_cfg_port (
     input  wire        clk_cfg,
     input  wire        clk_q,
     input  wire        rst_cfg,
-    input  wire        rst_main_cfg,
     input  wire        rst_q,
     input  wire        cfg_req,
     input  wire        cfg_we,
@@ -22,13 +21,10 @@ module top_cfg_port (
     // Take a request on clk_cfg
     reg  request;
     wire acknowledged;
-    wire request_start = cfg_req && !request && !acknowledged && !rst_main_cfg;
+    wire request_start = cfg_req && !request && !acknowledged;
 
-    // Drop a request in either reset
-    // A request pending at rst_n is taken again after release, so that it is
-    // performed on the reset registers and acknowledged only then.
     always @(posedge clk_cfg) begin
-        if (rst_cfg || rst_main_cfg)
+        if (rst_cfg)
             request <= 1'b0;
         else if (request_start)
             request <= 1'b1;
@@ -48,7 +44,6 @@ module top_cfg_port (
     // Carry the request to clk_q
     wire request_q;
     reg  served;
-    reg  armed;
 
     sync_2ff u_sync_request (
         .clk      (clk_q),
@@ -56,31 +51,21 @@ module top_cfg_port (
         .data_out (request_q)
     );
 
-    assign access = request_q && armed && !served && !rst_q;
+    // Serve once per request, outside the clk_q reset
+    // rst_n leaves the handshake alone, so a request pending at reset is served after release,
+    // and one served before it completes with its own acknowledge and read data.
+    assign access = request_q && !served && !rst_q;
 
     always @(posedge clk_q) begin
-        if (rst_q)
-            served <= 1'b0;
-        else if (access)
+        if (access)
             served <= 1'b1;
         else if (!request_q)
             served <= 1'b0;
     end
 
-    // Serve only after the request has been seen low
-    // A request left in the synchronizer while clk_q stopped in rst_n is stale, so it is not served.
+    // Hold read data until the next read
     always @(posedge clk_q) begin
-        if (rst_q)
-            armed <= 1'b0;
-        else if (!request_q)
-            armed <= 1'b1;
-    end
-
-    // Hold read data until the next access
-    always @(posedge clk_q) begin
-        if (rst_q)
-            cfg_rdata <= 32'd0;
-        else if (access && !access_write)
+        if (access && !access_write)
             cfg_rdata <= read_data;
     end
 
@@ -91,7 +76,7 @@ module top_cfg_port (
         .data_out (acknowledged)
     );
 
-    // Drop the acknowledge at once in either reset
-    assign cfg_ack = acknowledged && request && !rst_cfg && !rst_main_cfg;
+    // Drop the acknowledge with the port reset
+    assign cfg_ack = acknowledged && request && !rst_cfg;
 
 endmodule

@@ -45,24 +45,25 @@ module top_clock_unit (
 
     // Run a lead counter one cycle ahead of the dividers
     // State 0 makes clk_h and clk_q rise together at the next edge, and state 3 holds both low.
+    // Nothing here is reset, so rst_n never moves the phase that sync has set.
     reg  [1:0] lead;
-    reg  [1:0] hold;
-    wire       hold_start = sync_rise && (hold == 2'd0) && (lead != 2'd0);
-    wire       holding    = hold_start || (hold != 2'd0);
-    wire [1:0] lead_next  = rst_f ? 2'd3 : (holding ? lead : lead + 2'd1);
+    reg  [1:0] align;
+    wire       align_start = sync_rise && (align == 2'd0);
+    wire       saturate    = align_start || align[1];
+    wire [1:0] lead_step   = (saturate && lead == 2'd3) ? 2'd3 : lead + 2'd1;
+    wire [1:0] lead_next   = (align == 2'd1) ? 2'd0 : lead_step;
 
     always @(posedge clk_f_root) begin
         lead <= lead_next;
     end
 
-    // Stretch by lead cycles so both clocks rise 6 edges after the first stage saw sync
+    // Count up to state 3 and wait there, then release both clocks 6 edges after the first stage saw sync
+    // Three steps reach state 3 from any state, so an aligned chain never waits and an unknown start settles.
     always @(posedge clk_f_root) begin
-        if (rst_f)
-            hold <= 2'd0;
-        else if (hold_start)
-            hold <= lead - 2'd1;
-        else if (hold != 2'd0)
-            hold <= hold - 2'd1;
+        if (align_start)
+            align <= 2'd3;
+        else if (align != 2'd0)
+            align <= align - 2'd1;
     end
 
     // Divide on the clk_f pin
@@ -71,8 +72,8 @@ module top_clock_unit (
     reg clk_q_divider;
 
     always @(posedge clk_f) begin
-        clk_h_divider <= !lead[0] && !rst_f;
-        clk_q_divider <= !lead[1] && !rst_f;
+        clk_h_divider <= !lead[0];
+        clk_q_divider <= !lead[1];
     end
 
     clock_mux u_mux_h (
@@ -91,8 +92,8 @@ module top_clock_unit (
 
     // Flag the cycle before each divided rising edge
     always @(posedge clk_f_root) begin
-        phase_h <= !rst_f && lead[0] && !lead_next[0];
-        phase_q <= !rst_f && lead[1] && !lead_next[1];
+        phase_h <= lead[0] && !lead_next[0];
+        phase_q <= lead[1] && !lead_next[1];
     end
 
     // Take strobes for the two cycles after a clk_h rise

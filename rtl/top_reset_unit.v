@@ -12,7 +12,6 @@ module top_reset_unit (
     output wire rst_h,
     output wire rst_q,
     output wire rst_cfg,
-    output wire rst_main_cfg,
     output wire stream_enable
 );
 
@@ -44,16 +43,7 @@ module top_reset_unit (
         .reset     (rst_cfg)
     );
 
-    // Carry rst_n to clk_cfg for the acknowledge mask
-    reset_sync u_sync_main_cfg (
-        .clk       (clk_cfg),
-        .reset_n   (rst_n),
-        .scan_mode (scan_mode),
-        .reset     (rst_main_cfg)
-    );
-
     // Hold the input stream off for two more clk_q edges
-    // The clk_q reset lifts 8 clk_f cycles after rst_n does, so the stream opens after 16.
     reg settle_first;
     reg settle_second;
 

@@ -75,10 +75,10 @@ from = ["sync"]
 reason = "an outside pin, taken by the two-stage synchronizer on clk_f"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "outside resets, asserted at once and released through a two-stage synchronizer in each domain"
+reason = "outside resets, asserted and released through a two-stage synchronizer in each domain"
 
 [[crossing]]
 scheme = "other"
@@ -94,21 +94,14 @@ reason = "the request level, carried to clk_q by a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.served", "u_reset.u_sync_q.stage2"]
+from = ["u_cfg.served"]
 to = ["u_cfg.u_sync_acknowledge.stage1"]
-gated_by = ["rst_q"]
-reason = "the acknowledge level, carried back to clk_cfg, whose input the clk_q reset clears at once"
+reason = "the acknowledge level, carried back to clk_cfg by a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["cfg_rdata"]
-reason = "read data, loaded on clk_q at the access and held until the next one, so it is stable while cfg_ack is high"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reset.u_sync_q.stage2"]
-to = ["cfg_ack"]
-reason = "the clk_q reset forces cfg_ack low at once, so the outside sees that fall asynchronously"
+reason = "read data, loaded on clk_q at a read and held until the next one, so it is stable while cfg_ack is high"
 
 [[crossing]]
 scheme = "qualified"

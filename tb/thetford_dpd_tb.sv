@@ -25,6 +25,9 @@ module thetford_dpd_tb;
   localparam int ARM_MARGIN = 8;
   localparam int FLUSH_EDGES = 26;
   localparam int READY_EDGES = 16;
+  localparam int RESET_CYCLES = 12;
+  localparam int CFG_RESET_CYCLES = 3;
+  localparam int QUIET_EDGE = 5;
 
   // Ports
   logic clk_f = 1'b0;
@@ -140,11 +143,26 @@ module thetford_dpd_tb;
   int divider_settled = NEVER;
   int sync_edge = -NEVER;
   int sync_check_edge = -NEVER;
-  int first_edge_after_reset = 0;
+  int first_tracked_edge = 1004;
+  int realign_hold = -1;
 
-  // reset view
+  // reset view: each domain samples rst_n on two stages of its own clock
   bit reset_f = 1;
-  int reset_fall_edge = 0;
+  bit reset_h = 1;
+  bit reset_q = 1;
+  bit reset_cfg = 1;
+  bit [1:0] stages_f = '0;
+  bit [1:0] stages_h = '0;
+  bit [1:0] stages_q = '0;
+  bit [1:0] stages_cfg = '0;
+  bit [1:0] settle_q = '0;
+  bit q_was_reset = 1;
+  bit checks_on = 0;
+  int q_edge_count = 0;
+  realtime q_edge_time = -1.0;
+  realtime cfg_edge_time = -1.0;
+  realtime clk_f_change_time = 0;
+  realtime clk_cfg_change_time = 0;
   bit release_pending = 0;
   int release_edge = -NEVER;
   realtime ready_time = 0;
@@ -273,6 +291,7 @@ module thetford_dpd_tb;
     forever begin
       #(period_ns / 2.0);
       clk_f = ~clk_f;
+      clk_f_change_time = $realtime;
     end
   endtask
 
@@ -281,6 +300,7 @@ module thetford_dpd_tb;
     forever begin
       #(cfg_period_ns / 2.0);
       clk_cfg = ~clk_cfg;
+      clk_cfg_change_time = $realtime;
     end
   endtask
 
@@ -767,7 +787,11 @@ module thetford_dpd_tb;
       drain--;
 
     // clk_h capture
-    if (h_edge && !reset_f) begin
+    if (h_edge && reset_h) begin
+      held_valid = 0;
+      held_edge = cycle;
+      valid_h = 0;
+    end else if (h_edge) begin
       held_data = up_data;
       held_valid = up_valid;
       held_edge = cycle;
@@ -780,15 +804,10 @@ module thetford_dpd_tb;
   // ---------------------------------------------------------------------------
   // Edge monitor: samples every output just before the clk_f edge
 
+  // The dividers have no reset: their periods are checked through every rst_n
   function automatic void observe_dividers(input bit h_edge, input bit q_edge);
     int gap;
-    if (cycle <= reset_fall_edge + 1)
-      return;
-
-    // held dividers in reset
-    if (reset_f && cycle > reset_fall_edge + 1 && (h_edge || q_edge))
-      fail("phase_h or phase_q high while the clk_f domain is in reset");
-    if (q_edge && !h_edge)
+    if (q_edge && !h_edge && cycle > first_tracked_edge)
       fail("clk_q rises without clk_h");
 
     // realignment at S+6
@@ -799,29 +818,31 @@ module thetford_dpd_tb;
     end
 
     // periods
-    if (h_edge && !reset_f) begin
+    if (h_edge) begin
       gap = cycle - last_h_edge;
-      if (last_h_edge > first_edge_after_reset) begin
+      if (last_h_edge > first_tracked_edge) begin
         if (gap < 2)
           fail($sformatf("short clk_h period of %0d clk_f cycles", gap));
         if (last_h_edge >= divider_settled && gap != 2)
           fail($sformatf("clk_h period of %0d clk_f cycles without a realignment", gap));
         if (cycle > sync_edge && cycle <= sync_check_edge && gap > 5)
           fail($sformatf("clk_h held for %0d clk_f cycles in a realignment", gap - 2));
-      end else if (!q_edge) begin
-        fail("the first clk_h edge after reset is not a clk_q edge");
+        if (cycle == sync_check_edge && realign_hold >= 0 && gap != 2 + realign_hold)
+          fail($sformatf("clk_h held for %0d clk_f cycles in a realignment that needs %0d", gap - 2, realign_hold));
       end
       last_h_edge = cycle;
     end
-    if (q_edge && !reset_f) begin
+    if (q_edge) begin
       gap = cycle - last_q_edge;
-      if (last_q_edge > first_edge_after_reset) begin
+      if (last_q_edge > first_tracked_edge) begin
         if (gap < 4)
           fail($sformatf("short clk_q period of %0d clk_f cycles", gap));
         if (last_q_edge >= divider_settled && gap != 4)
           fail($sformatf("clk_q period of %0d clk_f cycles without a realignment", gap));
         if (cycle > sync_edge && cycle <= sync_check_edge && gap > 7)
           fail($sformatf("clk_q held for %0d clk_f cycles in a realignment", gap - 4));
+        if (cycle == sync_check_edge && realign_hold >= 0 && gap != 4 + realign_hold)
+          fail($sformatf("clk_q held for %0d clk_f cycles in a realignment that needs %0d", gap - 4, realign_hold));
       end
       last_q_edge = cycle;
     end
@@ -900,13 +921,16 @@ module thetford_dpd_tb;
 
   function automatic void observe_streams(input bit q_edge);
     bit quiet;
-    if (!q_edge)
+    if (!q_edge || !checks_on)
       return;
 
-    // input stream
-    if (reset_f || cycle < release_edge + READY_EDGES) begin
+    // input stream, open from the second clk_q edge after the clk_q reset ends
+    if (reset_q) begin
       if (adapt_in_ready)
-        fail("adapt_in_ready high in reset or within 16 clk_f cycles of its release");
+        fail("adapt_in_ready high while the clk_q logic is in reset");
+    end else if (!settle_q[1]) begin
+      if (adapt_in_ready)
+        fail("adapt_in_ready high within two clk_q edges of the end of the clk_q reset");
     end else begin
       quiet = load_state == LOAD_IDLE && !load_access && cycle >= load_done_at + 8;
       if (quiet && !adapt_in_ready)
@@ -916,8 +940,10 @@ module thetford_dpd_tb;
       accept_beat();
 
     // output stream
-    if (reset_f && adapt_out_valid)
+    if (reset_q && adapt_out_valid)
       fail("adapt_out_valid high while the clk_q logic is in reset");
+    if (reset_q)
+      readout_holding = 0;
     if (readout_holding && (!adapt_out_valid || adapt_out_data !== readout_held))
       fail("adapt_out_valid or adapt_out_data changed while adapt_out_ready was low");
     readout_holding = 0;
@@ -961,9 +987,14 @@ module thetford_dpd_tb;
   always @(posedge clk_f) begin : edge_monitor
     bit h_edge;
     bit q_edge;
+    bit was_reset;
     cycle = cycle + 1;
     h_edge = phase_h;
     q_edge = phase_q;
+    if (q_edge) begin
+      q_edge_time = $realtime;
+      q_edge_count++;
+    end
 
     // count edges after rst_n falls
     if (quiet_edges_left > 0 && $realtime > quiet_fall_time) begin
@@ -976,22 +1007,62 @@ module thetford_dpd_tb;
       if (release_pending) begin
         release_pending = 0;
         release_edge = cycle;
-        first_edge_after_reset = cycle;
         check_after = cycle + FLUSH_EDGES;
-        divider_settled = cycle + 12;
       end
-      if (reset_f && release_edge == cycle - 1)
-        reset_f = 0;
+
+      // resets that act at this edge in each domain
+      was_reset = reset_f;
+      reset_f = !stages_f[1];
+      if (reset_f && !was_reset)
+        model_reset_clk_f();
+      if (h_edge) begin
+        was_reset = reset_h;
+        reset_h = !stages_h[1];
+        if (reset_h && !was_reset)
+          model_reset_clk_h();
+      end
+      if (q_edge)
+        reset_q = !stages_q[1];
+
       observe_dividers(h_edge, q_edge);
       observe_outputs();
       step_model(h_edge);
-      observe_streams(q_edge && !reset_f);
-      h_launch = h_edge && !reset_f;
-      q_launch = q_edge && !reset_f;
-      if (reset_f && (adapt_in_ready || adapt_out_valid) && cycle > reset_fall_edge)
-        fail("adapt_in_ready or adapt_out_valid high in reset");
+      observe_streams(q_edge);
+      if (q_edge) begin
+        if (reset_q && !q_was_reset)
+          model_reset_clk_q();
+        q_was_reset = reset_q;
+        settle_q = reset_q ? 2'b00 : {settle_q[0], 1'b1};
+      end
+      h_launch = h_edge;
+      q_launch = q_edge;
     end
+
+    // sample rst_n into the modelled synchronizers
+    stages_f = {stages_f[0], rst_n};
+    if (h_edge)
+      stages_h = {stages_h[0], rst_n};
+    if (q_edge)
+      stages_q = {stages_q[0], rst_n};
     -> edge_done;
+  end
+
+  always @(posedge clk_cfg) begin : cfg_reset_model
+    cfg_edge_time = $realtime;
+    stages_cfg = {stages_cfg[0], rst_cfg_n};
+    reset_cfg = !stages_cfg[1];
+  end
+
+  // Every port control changes only just after an edge of its own clock
+
+  always @(adapt_in_ready or adapt_out_valid) begin : stream_edge_check
+    if (checks_on && !shift_active && $realtime != q_edge_time)
+      fail($sformatf("adapt_in_ready or adapt_out_valid changed %0.3f ns after the last clk_q edge", $realtime - q_edge_time));
+  end
+
+  always @(cfg_ack) begin : cfg_edge_check
+    if (checks_on && $realtime != cfg_edge_time)
+      fail($sformatf("cfg_ack changed %0.3f ns after the last clk_cfg edge", $realtime - cfg_edge_time));
   end
 
   // ---------------------------------------------------------------------------
@@ -1039,21 +1110,6 @@ module thetford_dpd_tb;
     end
   end
 
-  // Reset outputs must fall at once, before any clock edge
-  always @(negedge rst_n) begin : reset_f_check
-    #0.001;
-    if (adapt_in_ready !== 1'b0 || adapt_out_valid !== 1'b0)
-      fail("adapt_in_ready or adapt_out_valid did not fall at once with rst_n");
-    if (cfg_ack !== 1'b0)
-      fail("cfg_ack did not fall at once with rst_n");
-  end
-
-  always @(negedge rst_cfg_n) begin : reset_cfg_check
-    #0.001;
-    if (cfg_ack !== 1'b0)
-      fail("cfg_ack did not fall at once with rst_cfg_n");
-  end
-
   // Register port protocol, sampled mid-cycle
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
@@ -1062,11 +1118,10 @@ module thetford_dpd_tb;
 
   always @(negedge clk_cfg) begin : cfg_monitor
     bit reset_between;
-    reset_between = reset_count + cfg_reset_count != previous_resets;
-    if (!rst_n || !rst_cfg_n) begin
-      if (cfg_ack)
-        fail("cfg_ack high in reset");
-    end else if (!reset_between) begin
+    reset_between = cfg_reset_count != previous_resets;
+    if (checks_on && reset_cfg && cfg_ack)
+      fail("cfg_ack high while the register port is in reset");
+    if (checks_on && !reset_between && !reset_cfg) begin
       if (cfg_ack && !previous_ack && !previous_req)
         fail("cfg_ack rose at the first clk_cfg edge after cfg_req, before the access could be performed");
       if (!cfg_ack && previous_ack && cfg_req)
@@ -1077,22 +1132,36 @@ module thetford_dpd_tb;
     previous_ack = cfg_ack;
     previous_req = cfg_req;
     previous_rdata = cfg_rdata;
-    previous_resets = reset_count + cfg_reset_count;
+    previous_resets = cfg_reset_count;
   end
 
   // ---------------------------------------------------------------------------
   // Resets
 
-  function automatic void model_reset_f();
-    reset_f = 1;
-    reset_fall_edge = cycle;
-    reset_count++;
-    check_after = NEVER;
-    release_edge = NEVER;
+  // Each domain's state is cleared at the edge where its own synchronized reset first acts
+  function automatic void model_reset_clk_f();
+    for (int branch = 0; branch < 2; branch++) begin
+      active_value[branch] = '0;
+      for (int index = 0; index < HISTORY; index++)
+        active_hist[branch][index] = '0;
+      fire_edge[branch] = -NEVER;
+      candidate_count[branch] = 0;
+    end
+    for (int index = 0; index < HISTORY; index++) begin
+      cross_data[index] = '0;
+      cross_valid[index] = 0;
+    end
+  endfunction
+
+  function automatic void model_reset_clk_h();
     held_edge = -NEVER;
     valid_h = 0;
-    auto_fill = 0;
-    group_queue.delete();
+    if (capture_state != CAPTURE_ARMING)
+      capture_state = CAPTURE_IDLE;
+    capture_done = 0;
+  endfunction
+
+  function automatic void model_reset_clk_q();
     lib_ptr = '0;
     lib_ptr_changed = cycle;
     load_register = '0;
@@ -1103,14 +1172,9 @@ module thetford_dpd_tb;
       shadow_value[branch][0] = '0;
       shadow_count[branch] = 1;
       shadow_id[branch] = 0;
-      active_value[branch] = '0;
       active_id[branch] = 0;
-      for (int index = 0; index < HISTORY; index++)
-        active_hist[branch][index] = '0;
       swap_state[branch] = SWAP_IDLE;
-      fire_edge[branch] = -NEVER;
       swap_access[branch] = 0;
-      candidate_count[branch] = 0;
       delay_register[branch] = '0;
       delay_old[branch] = 0;
       delay_new[branch] = 0;
@@ -1118,80 +1182,98 @@ module thetford_dpd_tb;
       load_blocked[branch] = 0;
     end
     active_changed = cycle;
-    for (int index = 0; index < HISTORY; index++) begin
-      cross_data[index] = '0;
-      cross_valid[index] = 0;
-    end
     capture_state = CAPTURE_IDLE;
-    capture_done = 0;
     capture_access = 0;
     readout_state = READOUT_IDLE;
     readout_access = 0;
     readout_holding = 0;
-    vector_active = 0;
     either_index = -1;
   endfunction
 
-  // The documents leave open whether a request that cfg_ack had answered before
-  // rst_n is done again after it, so either register value is taken
+  // An access that cfg_ack answered before rst_n fell was performed before the
+  // reset and is never repeated, so the reset clears its effect. A write whose
+  // acknowledge comes after the fall may have been performed on either side of
+  // the clk_q reset, so the next read takes either value.
   bit reset_after_ack = 0;
   int either_index = -1;
   logic [31:0] either_value = '0;
 
   // Open the quiet window unless the last one has not closed yet.
-  // An edge at the very instant of the fall is not counted, so the third edge is never early.
+  // An edge at the very instant of the fall is not counted, so the fifth edge is never early.
   function automatic void start_quiet();
     if (quiet_until == NEVER && (quiet_from != NEVER || quiet_edges_left > 0))
       return;
     quiet_fall_time = $realtime;
     quiet_fall_edge = cycle;
-    quiet_edges_left = 3;
+    quiet_edges_left = QUIET_EDGE;
     quiet_from = NEVER;
     quiet_until = NEVER;
   endfunction
 
+  // Move a reset edge at least 20 ps away from every clock edge, so that the
+  // design's synchronizers and their model see it at the same edge
+  task automatic keep_off_edges();
+    while ($realtime - clk_f_change_time < 0.02 || clk_f_change_time + period_ns / 2.0 - $realtime < 0.02 ||
+           $realtime - clk_cfg_change_time < 0.02 || clk_cfg_change_time + cfg_period_ns / 2.0 - $realtime < 0.02)
+      #(0.011);
+  endtask
+
   task automatic assert_rst_n();
-    bit answered;
-    answered = cfg_req && cfg_ack;
-    if (answered)
+    keep_off_edges();
+    if (cfg_req && cfg_ack)
       reset_after_ack = 1;
     rst_n = 1'b0;
     start_quiet();
-    model_reset_f();
-    if (answered && cfg_we) begin
-      either_index = register_index(cfg_addr);
-      either_value = cfg_wdata;
-    end
+    reset_count++;
+    check_after = NEVER;
+    release_edge = NEVER;
+    auto_fill = 0;
+    group_queue.delete();
+    vector_active = 0;
   endtask
 
   task automatic release_rst_n();
+    keep_off_edges();
     rst_n = 1'b1;
     release_pending = 1;
     ready_time = $realtime + READY_EDGES * period_ns;
   endtask
 
   task automatic assert_rst_cfg_n();
+    keep_off_edges();
     rst_cfg_n = 1'b0;
     cfg_reset_count++;
   endtask
 
   task automatic release_rst_cfg_n();
+    keep_off_edges();
     rst_cfg_n = 1'b1;
-    cfg_ready_time = $realtime + 2 * cfg_period_ns;
+    cfg_ready_time = $realtime + CFG_RESET_CYCLES * cfg_period_ns;
   endtask
 
-  // Assert the resets after time zero, so that asynchronous flops see an edge
+  // Start up in the specified order: both resets low, sync, then release
   task automatic power_on_reset();
     note("power-on reset");
     #(0.37);
     assert_rst_n();
     assert_rst_cfg_n();
-    repeat (3) @(posedge clk_cfg);
+    wait_cycles(4);
+    @(negedge clk_f);
+    sync = 1'b1;
+    sync_edge = cycle + 1;
+    sync_check_edge = sync_edge + 6;
+    divider_settled = sync_check_edge;
+    wait_cycles(10);
+    @(negedge clk_f);
+    sync = 1'b0;
+    repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
     #(1.3);
     release_rst_cfg_n();
+    repeat (2) @(posedge clk_cfg);
     wait_inside_cycle($urandom_range(0, 3));
     release_rst_n();
     wait_cycles(FLUSH_EDGES + 4);
+    checks_on = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1365,6 +1447,10 @@ module thetford_dpd_tb;
         7: readout_access = 0;
         default: ;
       endcase
+      if (disturbed && (index == 2 || index == 5)) begin
+        either_index = index;
+        either_value = '0;
+      end
       return;
     end
 
@@ -1484,7 +1570,7 @@ module thetford_dpd_tb;
       hold = cfg_hold_random ? $urandom_range(0, 2) : 0;
       repeat (hold) begin
         @(negedge clk_cfg);
-        if (!cfg_ack && reset_count == start_resets && cfg_reset_count == start_cfg_resets)
+        if (!cfg_ack && cfg_reset_count == start_cfg_resets)
           fail("cfg_ack fell while cfg_req was high");
       end
       #(1.0);

@@ -78,6 +78,8 @@
     wait_armed();
   endtask
 
+  bit load_offsets [64];
+
   task automatic test_swap();
     logic [31:0] seen;
     int base;
@@ -180,6 +182,72 @@
       if (candidate_count[0] > 0)
         fail("bench: the loaded set was not decided");
     end
+
+    // LOAD in every clk_q cycle around the swap edge of an armed swap
+    note("LOAD written around the slot start of an armed swap");
+    for (int set = 50; set < 54; set++) begin
+      write_set(0, set, random_set(0));
+      write_set(1, set, random_set(0));
+    end
+    for (int offset = 0; offset < 64; offset++)
+      load_offsets[offset] = 0;
+    for (int round = 0; round < 48; round++) begin
+      int first_set;
+      int next_set;
+      int access_edge;
+      int fire_at;
+      first_set = 50 + round % 2;
+      next_set = 52 + round % 2;
+      load_set_into(first_set, 2'b11);
+      wait_load_idle();
+      arm_swap(2'b11);
+      wait_armed();
+      wait_cycles(4);
+      fire_at = NEVER;
+      @(negedge clk_cfg);
+      fork
+        begin
+          wait_cycles(round);
+          send_burst(1, 1);
+          while (fire_edge[0] < cycle)
+            @(edge_done);
+          fire_at = fire_edge[0];
+          send_burst(7, 0);
+        end
+        write_register(REG_LOAD, {22'b0, 2'b11, 1'b0, 7'(next_set)});
+        begin
+          int edges;
+          @(posedge cfg_req);
+          @(posedge clk_cfg);
+          edges = 0;
+          while (edges < 3) begin
+            @(edge_done);
+            if (last_q_edge == cycle)
+              edges++;
+          end
+          access_edge = cycle;
+        end
+      join
+      wait_drained();
+      wait_load_idle();
+      if (active_id[0] != first_set || active_id[1] != first_set)
+        fail($sformatf("LOAD performed %0d clk_f cycles from the swap: the slot ran on sets %0d and %0d, not %0d",
+                       access_edge - fire_at, active_id[0], active_id[1], first_set));
+      note($sformatf("LOAD performed %0d clk_f cycles from the swap edge, slot on set %0d", access_edge - fire_at, first_set));
+      if (access_edge - fire_at > -32 && access_edge - fire_at < 32)
+        load_offsets[access_edge - fire_at + 32] = 1;
+    end
+
+    // every clk_q cycle from 12 clk_f cycles before the swap edge to 12 after
+    for (int first = -12; first <= 9; first++) begin
+      bit seen_one;
+      seen_one = 0;
+      for (int offset = first; offset < first + 4; offset++)
+        seen_one |= load_offsets[offset + 32];
+      if (!seen_one)
+        fail($sformatf("bench: no LOAD performed from %0d to %0d clk_f cycles after the swap edge", first, first + 3));
+    end
+    note("LOAD performed in every clk_q cycle from 12 clk_f cycles before to 12 after the swap edge, slot on its set each time");
 
     // arm within 8 clk_f cycles of a slot start
     note("arms close to slot starts");
@@ -395,6 +463,7 @@
     sync_check_edge = sync_edge + 6;
     divider_settled = sync_check_edge;
     hold = (sync_check_edge - last_q_edge) % 4;
+    realign_hold = hold;
     note($sformatf("sync sampled at clk_f %0d, %0d cycles after clk_q, dividers hold %0d", sync_edge, offset + 1, hold));
     wait_cycles(10);
     @(negedge clk_f);
@@ -409,6 +478,30 @@
     for (int offset = 0; offset < 4; offset++) begin
       realign(offset);
       wait_cycles(12);
+      send_burst(4, 1);
+      wait_drained();
+    end
+
+    // rst_n alone after alignment, falling and rising at each clk_f phase of clk_q
+    note("rst_n at each clk_f phase after alignment");
+    for (int offset = 0; offset < 4; offset++) begin
+      int edges_before;
+      write_register(REG_DELAY, 32'h00000a05);
+      while (last_q_edge != cycle)
+        @(edge_done);
+      repeat (offset)
+        @(edge_done);
+      #(period_ns * 0.5);
+      edges_before = q_edge_count;
+      assert_rst_n();
+      #((RESET_CYCLES + offset) * period_ns);
+      release_rst_n();
+      note($sformatf("rst_n low for %0d clk_f cycles from phase %0d, %0d clk_q edges meanwhile",
+                     RESET_CYCLES + offset, offset, q_edge_count - edges_before));
+      if (q_edge_count - edges_before < 3)
+        fail("clk_q stopped while rst_n was low");
+      wait_port_ready();
+      check_register(REG_DELAY);
       send_burst(4, 1);
       wait_drained();
     end
@@ -567,14 +660,14 @@
   endtask
 
   task automatic wait_port_ready();
-    while ($realtime < ready_time || $realtime < cfg_ready_time || !rst_n || !rst_cfg_n || reset_f)
+    while ($realtime < ready_time || $realtime < cfg_ready_time || !rst_n || !rst_cfg_n || reset_f || reset_q)
       @(edge_done);
   endtask
 
   // Reset one or both domains; kind 0 rst_n, 1 rst_cfg_n, 2 both
   task automatic pulse_reset(input int kind, input bit cfg_first);
     real length;
-    length = kind == 0 ? 4 * period_ns : 2 * cfg_period_ns;
+    length = kind == 0 ? RESET_CYCLES * period_ns : CFG_RESET_CYCLES * cfg_period_ns;
     if (kind != 1)
       assert_rst_n();
     if (kind != 0)
@@ -593,6 +686,64 @@
     end else begin
       release_rst_cfg_n();
     end
+  endtask
+
+  // Hold a READOUT write past its acknowledge and pulse rst_n, either while
+  // cfg_req is still high or after it falls. The write must not run again
+  // after the reset, and its own cfg_ack ends the handshake.
+  task automatic answered_access_reset(input int round);
+    int waited;
+    wait (!port_request);
+    wait_port_ready();
+    @(negedge clk_cfg);
+    #(1.0);
+    cfg_we = 1'b1;
+    cfg_addr = REG_READOUT;
+    cfg_wdata = 32'h1;
+    cfg_req = 1'b1;
+    access_begin(1'b1, REG_READOUT, 32'h1, 0);
+    access_count++;
+    waited = 0;
+    while (!cfg_ack) begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > 12)
+        fail("cfg_ack did not rise within 12 clk_cfg cycles (write 01c)");
+    end
+    access_end(1'b1, REG_READOUT, 32'h1, cfg_rdata, 0);
+    wait_cycles(8);
+    if (round < 3) begin
+      repeat (round)
+        @(negedge clk_cfg);
+      #(1.0 + 2.5 * round);
+      note($sformatf("rst_n with cfg_req and cfg_ack high, round %0d", round));
+      pulse_reset(0, 0);
+      wait_cycles(24 + 16 * round);
+      @(negedge clk_cfg);
+      if (!cfg_ack)
+        fail("cfg_ack of an answered access fell across rst_n while cfg_req was high");
+      #(1.0);
+      cfg_req = 1'b0;
+    end else begin
+      #(1.0);
+      cfg_req = 1'b0;
+      #(0.5 + 3.1 * (round - 3));
+      note($sformatf("rst_n after cfg_req falls, %0d clk_cfg cycles in, cfg_ack %b", round - 3, cfg_ack));
+      pulse_reset(0, 0);
+    end
+    waited = 0;
+    while (cfg_ack) begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > 8)
+        fail("cfg_ack did not fall within 8 clk_cfg cycles of cfg_req");
+    end
+    cfg_last_done = $realtime;
+    wait_port_ready();
+    expect_status(8'h00, 8'h40, "READOUT answered before rst_n does not run again");
+    wait_cycles(120);
+    if (adapt_out_valid || readout_state != READOUT_IDLE)
+      fail("a readout runs after rst_n, so the answered READOUT write ran twice");
   endtask
 
   task automatic test_reset();
@@ -648,10 +799,12 @@
       end
     end
 
-    // each clk_f cycle of an input beat
+    // each clk_f cycle of an input beat, early in the cycle and just before its edge
     note("resets in each clk_f cycle of a stream beat");
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 4; offset++) begin
+      for (int step = 0; step < 8; step++) begin
+        int offset;
+        offset = step % 4;
         write_register(REG_LIB_PTR, 2 * 70);
         for (int index = 0; index < 8; index++)
           beat_queue.push_back({$urandom(), $urandom()});
@@ -660,7 +813,7 @@
           @(edge_done);
         repeat (offset)
           @(edge_done);
-        #(period_ns * 0.3);
+        #(period_ns * (step < 4 ? 0.3 : 0.97));
         pulse_reset(kind, offset % 2);
         wait_beats_done();
         wait_port_ready();
@@ -670,7 +823,13 @@
 
     // library words from around the resets reach the outputs
     use_library_set(70);
+    use_library_set(71);
     use_library_set(0);
+
+    // rst_n while cfg_ack answers a held request, and in its return phase
+    note("rst_n during an answered register access");
+    for (int round = 0; round < 6; round++)
+      answered_access_reset(round);
 
     // each clk_f cycle of an output beat
     note("resets during a readout");
@@ -703,7 +862,8 @@
     shift_mode_resets();
   endtask
 
-  // Switch scan_mode only while rst_n holds the dividers low, so no clock edge is made
+  // Enter shift mode at a falling edge of clk_f, where the bypass is low, and
+  // leave it in a cycle in which both dividers are low, so no extra edge is made
   task automatic enter_shift_mode();
     @(negedge clk_f);
     assert_rst_n();
@@ -721,8 +881,22 @@
     @(negedge clk_f);
     assert_rst_n();
     wait_cycles(2);
-    @(negedge clk_f);
+    do
+      @(negedge clk_f);
+    while (!(phase_h && phase_q));
     scan_mode = 1'b0;
+    stages_f = '0;
+    stages_h = '0;
+    stages_q = '0;
+    reset_f = 1;
+    reset_h = 1;
+    reset_q = 1;
+    q_was_reset = 1;
+    settle_q = '0;
+    model_reset_clk_f();
+    model_reset_clk_h();
+    model_reset_clk_q();
+    first_tracked_edge = cycle + 1;
     shift_active = 0;
     wait_cycles(2);
     #(period_ns * 0.4);
@@ -761,7 +935,7 @@
       up_slot = 1'b0;
       up_data = noise_data();
       start_quiet();
-      #(4 * period_ns);
+      #(RESET_CYCLES * period_ns);
       rst_n = 1'b1;
       wait_cycles(30);
     end
