@@ -1,13 +1,15 @@
 Thetford-DPD design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Rows R14 to R16 come from a
-second reading of the plan after the RTL was written, and each was seen to
-fail in the named bench run before its fix. Each finding below was shown
-with a concrete failing case. The table gives that case, its severity, how
-the design answers it, and the test or run that covers it. Bench runs are
-named by their plusargs in the top's ``design.json``. The state of each
+This table keeps the findings against the plan, each shown with a concrete
+failing case: the case, its severity, how the design answers it, and the
+test or run that covers it. Rows R1 to R13 were found before the RTL was
+written. Rows R14 to R17 come from a second reading of the plan after the
+RTL was written. R14 to R16 were each seen to fail in the named bench run
+before their fix, and R17 is answered in the top's sign-off configuration.
+A fifth case of that reading, a library load requested while a swap is
+armed, was already handled by the plan and is covered under R12. Bench runs
+are named by their plusargs in the top's ``design.json``. The state of each
 covering test is kept in the README's table of open items.
 
 .. list-table::
@@ -197,3 +199,14 @@ covering test is kept in the README's table of open items.
        acknowledge through ``rst_n``, and ``rst_n`` in its return phase,
        with no second readout, ``cfg_ack`` held until ``cfg_req`` falls and
        the next read answered on its own
+   * - R17
+     - The top's drop run sees each partition as an abstract with no power
+       of its own beyond its workload average. About 200,000 of the cells
+       draw their current through the top's mesh, so the top can pass at
+       2.0% and each partition at 1.0% while the two together exceed 3%.
+     - high
+     - Each partition instance is given its full-load power (27.0 mW at TT,
+       from the full-load window of the idle-power check), which the top's
+       run draws at the partition's M6 pins, and the top is fed at bump
+       points 50 um apart rather than over every strap.
+     - top sign-off run, group ``ir``

@@ -384,6 +384,11 @@ Partitions carry their grid on M1 to M6 with pins on M6. The top adds a mesh
 up to M9, joined to each partition's M6 straps, and is fed at the chip's bump
 points in pad-sized sets of points. The static drop limit of 3% per rail is
 shared as 1.0% inside a partition and 2.0% at the top, with 3 mW per SRAM.
+The top's drop run draws each partition's full-load power (27.0 mW at TT,
+from the full-load window of the idle-power check) at its M6 pins, because
+the partitions' current flows through the top's mesh. Bumps stand every
+50 um, centred on the die and alternating between VDD and VSS, and each
+25 um pad feeds the M9 straps of its net that it covers.
 
 Idle power is the standard-cell power in a receive slot with transmission off
 and clk_q running. It must be at most 15% of the power at full load, both

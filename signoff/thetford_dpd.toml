@@ -1,5 +1,5 @@
 # Thetford-DPD top level: implementation
-include = "signoff/thetford_dpd.limits.toml"
+include = ["signoff/thetford_dpd.limits.toml", "signoff/thetford_dpd.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -18,6 +18,12 @@ sdc = ["constraints/thetford_dpd.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/thetford_dpd.shift.sdc"]
+
+# Full-load power of each partition in the top's drop run
+# The partition's own run averages its workload, idle window included, so each
+# instance takes the full-load window's figure at TT from the idle-power check.
+[power]
+macro_mw.dpd_phase = 27.0
 
 # Macros
 [[macro]]
