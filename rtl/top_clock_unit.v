@@ -47,23 +47,21 @@ module top_clock_unit (
     // State 0 makes clk_h and clk_q rise together at the next edge, and state 3 holds both low.
     // Nothing here is reset, so rst_n never moves the phase that sync has set.
     reg  [1:0] lead;
-    reg  [1:0] align;
-    wire       align_start = sync_rise && (align == 2'd0);
-    wire       saturate    = align_start || align[1];
+    reg  [2:0] align;
+    wire       align_start = sync_rise && (align == 3'd0);
+    wire       saturate    = align_start || align[0] || align[1];
     wire [1:0] lead_step   = (saturate && lead == 2'd3) ? 2'd3 : lead + 2'd1;
-    wire [1:0] lead_next   = (align == 2'd1) ? 2'd0 : lead_step;
+    wire [1:0] lead_next   = (align == 3'b100) ? 2'd0 : lead_step;
 
     always @(posedge clk_f_root) begin
         lead <= lead_next;
     end
 
     // Count up to state 3 and wait there, then release both clocks 6 edges after the first stage saw sync
-    // Three steps reach state 3 from any state, so an aligned chain never waits and an unknown start settles.
+    // Three steps reach state 3 from any state, so an aligned chain never waits. The shift register
+    // clears itself while sync is low, so an unknown start settles at the first sync.
     always @(posedge clk_f_root) begin
-        if (align_start)
-            align <= 2'd3;
-        else if (align != 2'd0)
-            align <= align - 2'd1;
+        align <= {align[1:0], align_start};
     end
 
     // Divide on the clk_f pin
