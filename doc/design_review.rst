@@ -206,7 +206,8 @@ covering test is kept in the README's table of open items.
        2.0% and each partition at 1.0% while the two together exceed 3%.
      - high
      - Each partition instance is given its full-load power (27.0 mW at TT,
-       from the full-load window of the idle-power check), which the top's
+       as the partition's sign-off run measures over the workload's burst),
+       which the top's
        run draws at the partition's M6 pins, and the top is fed at bump
        points 50 um apart rather than over every strap.
      - top sign-off run, group ``ir``

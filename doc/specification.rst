@@ -385,7 +385,8 @@ up to M9, joined to each partition's M6 straps, and is fed at the chip's bump
 points in pad-sized sets of points. The static drop limit of 3% per rail is
 shared as 1.0% inside a partition and 2.0% at the top, with 3 mW per SRAM.
 The top's drop run draws each partition's full-load power (27.0 mW at TT,
-from the full-load window of the idle-power check) at its M6 pins, because
+as the partition's sign-off run measures over the workload's burst) at its
+M6 pins, because
 the partitions' current flows through the top's mesh. Bumps stand every
 50 um, centred on the die and alternating between VDD and VSS, and each
 25 um pad feeds the M9 straps of its net that it covers.

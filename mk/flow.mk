@@ -85,7 +85,9 @@ phase-check: $(if $(filter command line,$(origin PHASE_CHECK_DB)),,phase-place)
 
 # Stages from the clock tree on run on their own thread count and repair at
 # the slow and the fast corner.
-PHASE_LATE_CORES ?= 8
+# The signed-off tree and route were made at four threads, and a stage
+# repeats exactly only at the thread count that made it.
+PHASE_LATE_CORES ?= 4
 PHASE_ORFS_LATE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PHASE_CONFIG) WORK_HOME=$(PHASE_WORK) NUM_CORES=$(PHASE_LATE_CORES) PROJECT_DIR=$(CURDIR) \
   DONT_USE_CELLS='$(PHASE_DONT_USE)' PHASE_BOTH_CORNERS=1 \

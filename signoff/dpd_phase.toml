@@ -81,3 +81,10 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and the clock gates' test enable are added after floorplan"
+
+# Take power over the workload's sustained burst alone, so that the drop is
+# judged at full load. Most of the whole run lies before the burst or in the
+# idle receive slot.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

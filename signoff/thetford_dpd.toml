@@ -20,8 +20,8 @@ name = "shift"
 sdc = ["constraints/thetford_dpd.shift.sdc"]
 
 # Full-load power of each partition in the top's drop run
-# The partition's own run averages its workload, idle window included, so each
-# instance takes the full-load window's figure at TT from the idle-power check.
+# The partition's sign-off run measures 26.9 mW at TT over the workload's
+# burst, and the idle-power check 27.0 mW over its full-load window.
 [power]
 macro_mw.dpd_phase = 27.0
 

@@ -102,6 +102,10 @@ export HOLD_SLACK_MARGIN = 10
 endif
 
 # global route
+# Repair slew with a 30% margin, because routed nets came out up to 31% slower
+# than the global route's estimate. One net of 77 loads reached 336 ps at the
+# fast corner, against its 320 ps limit, after an estimate of 256 ps.
+export SLEW_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/post_grt.tcl
 
 # final report
