@@ -50,6 +50,15 @@ CHECK_SRAM_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 CHECK_LIBERTY_slow = $(call check_flow_list,WC_NLDM_LIB_FILES) $(CHECK_SRAM_LIB)
 CHECK_LIBERTY_fast = $(call check_flow_list,BC_NLDM_LIB_FILES) $(CHECK_SRAM_LIB)
 
+# The sessions read their own copies of the clock gate libraries, which
+# clock_gate_liberty.py explains. Each corner's list names the files read.
+CHECK_LIBRARY_DIR = $(CHECK_WORK)/liberty
+CHECK_LIBRARY_LISTS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_LIBRARY_DIR)/$(corner).list)
+
+$(CHECK_LIBRARY_DIR)/%.list: $(CURDIR)/checks/sta/clock_gate_liberty.py $(CURDIR)/flow/dpd_phase/config.mk
+	@echo "check: libraries for the $* corner"
+	@$(CHECK_PYTHON) -B $< --output-dir $(CHECK_LIBRARY_DIR) --list $@ $(CHECK_LIBERTY_$*)
+
 ifeq ($(CHECK_LEVEL),top)
 CHECK_DESIGN = thetford_dpd
 CHECK_NETLISTS = $(CHECK_PHASE_NETLIST) $(CHECK_TOP_NETLIST)
@@ -94,9 +103,9 @@ define check_sessions
 	@mkdir -p $(CHECK_WORK)/$(1)
 	@printf '%s\n' $(CHECK_SESSIONS) | xargs -P $(CHECK_JOBS) -I{} bash -c 'set -o pipefail; \
 	  session={}; mode=$${session%_*}; corner=$${session##*_}; start=$$(date +%s); \
-	  case $$corner in slow) liberty="$(CHECK_LIBERTY_slow)$(if $(2), $(CHECK_PHASE_VIEWS)/dpd_phase_slow.lib)";; \
-	    fast) liberty="$(CHECK_LIBERTY_fast)$(if $(2), $(CHECK_PHASE_VIEWS)/dpd_phase_fast.lib)";; \
-	    *) echo "check: no libraries for corner $$corner"; exit 1;; esac; \
+	  list=$(CHECK_LIBRARY_DIR)/$$corner.list; \
+	  test -s $$list || { echo "check: no libraries for corner $$corner"; exit 1; }; \
+	  liberty="$$(cat $$list)$(if $(2), $(CHECK_PHASE_VIEWS)/dpd_phase_$$corner.lib)"; \
 	  echo "check: $(1) $$session started"; \
 	  CHECK_DESIGN=$(3) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY="$$liberty" \
 	  CHECK_NETLIST="$(4)" CHECK_SDC=$(CURDIR)/constraints/$(3).$$mode.sdc CHECK_SPEF=$(CHECK_SPEF) \
@@ -110,14 +119,16 @@ define check_sessions
 endef
 
 $(CHECK_WORK)/sta/$(CHECK_STAMP): $(wildcard $(CHECK_NETLISTS) $(CHECK_SPEF) $(CHECK_PARTITION_SPEF)) \
-    $(wildcard $(CURDIR)/constraints/*.sdc $(CURDIR)/constraints/common.tcl $(CHECK_SCRIPTS)/*.tcl) | check-inputs
+    $(wildcard $(CURDIR)/constraints/*.sdc $(CURDIR)/constraints/common.tcl $(CHECK_SCRIPTS)/*.tcl) \
+    $(CHECK_LIBRARY_LISTS) | check-inputs
 	@rm -f $@
 	$(call check_sessions,sta,,$(CHECK_DESIGN),$(CHECK_NETLISTS),$(CHECK_PARTITION_SPEF),func)
 	@touch $@
 
 # the top with the partition's Liberty views, as the top's own flow times it
 $(CHECK_WORK)/abstract/$(CHECK_STAMP): $(wildcard $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PHASE_VIEWS)/*.lib) \
-    $(wildcard $(CURDIR)/constraints/*.sdc $(CURDIR)/constraints/common.tcl $(CHECK_SCRIPTS)/*.tcl) | check-inputs
+    $(wildcard $(CURDIR)/constraints/*.sdc $(CURDIR)/constraints/common.tcl $(CHECK_SCRIPTS)/*.tcl) \
+    $(CHECK_LIBRARY_LISTS) | check-inputs
 	@rm -f $@
 	$(call check_sessions,abstract,views,thetford_dpd,$(CHECK_TOP_NETLIST),,none)
 	@touch $@

@@ -32,13 +32,6 @@ foreach netlist [setting CHECK_NETLIST] {
 link_design $design
 puts "load: linked [llength [get_cells -hierarchical *]] instances"
 
-# Read the SDC as after the tree, so its port delays take the reference
-# pin nearest the mean clock arrival.
-set ::clock_tree_built 1
-set sdc [setting CHECK_SDC]
-require "SDC" $sdc
-read_sdc $sdc
-
 # annotate the top and each partition instance
 set spef [setting CHECK_SPEF]
 require "SPEF" $spef
@@ -51,6 +44,16 @@ if { [info exists ::env(CHECK_PARTITION_SPEF)] && $::env(CHECK_PARTITION_SPEF) n
     }
     read_spef -path $instance $::env(CHECK_PARTITION_SPEF)
   }
+}
+
+# Read the SDC after the SPEF and as after the tree, so each port delay
+# refers to the register nearest the annotated mean clock arrival.
+set ::clock_tree_built 1
+set sdc [setting CHECK_SDC]
+require "SDC" $sdc
+read_sdc $sdc
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "load: port delays of [lindex [split $key ,] 0] refer to [lindex [split $key ,] 1]"
 }
 set_propagated_clock [all_clocks]
 puts "load: clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"

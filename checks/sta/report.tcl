@@ -29,20 +29,23 @@ if { [catch {
   set groups [lsort [lmap clock [all_clocks] { get_name $clock }]]
   foreach group $groups {
     foreach {check delay} {setup max hold min} {
+      # Read every path before the next search, because each search frees
+      # the paths of the one before and OpenSTA crashes on a freed path.
       set paths [find_timing_paths -path_group $group -path_delay $delay \
         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+      set failing [llength $paths]
+      set total 0.0
+      foreach path $paths {
+        set total [expr { $total + [get_property $path slack] }]
+      }
       set worst [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
       if { [llength $worst] == 0 } {
         puts $table "slack\t$group\t$check\t-\t0.0\t0"
         continue
       }
-      set total 0.0
-      foreach path $paths {
-        set total [expr { $total + [get_property $path slack] }]
-      }
       set wns [get_property [lindex $worst 0] slack]
-      puts $table [format "slack\t%s\t%s\t%.2f\t%.2f\t%d" $group $check $wns $total [llength $paths]]
-      puts [format "report: %-22s %-5s WNS %8.2f ps  TNS %10.2f ps  %d failing" $group $check $wns $total [llength $paths]]
+      puts $table [format "slack\t%s\t%s\t%.2f\t%.2f\t%d" $group $check $wns $total $failing]
+      puts [format "report: %-22s %-5s WNS %8.2f ps  TNS %10.2f ps  %d failing" $group $check $wns $total $failing]
     }
   }
 
@@ -86,12 +89,14 @@ if { [catch {
         foreach pin [get_pins $instance/*] {
           set name [get_name $pin]
           set direction [get_property $pin direction]
-          set net [get_nets -quiet $instance/$name]
-          if { $net eq "" } {
-            continue
-          }
+          # find the leaf loads or driver inside the instance
           set leaves {}
-          foreach leaf [get_pins -quiet -of_objects $net -leaf] {
+          set connected [$pin connected_pin_iterator]
+          while { [$connected has_next] } {
+            set leaf [$connected next]
+            if { ![$leaf is_leaf] } {
+              continue
+            }
             set inside [string equal -length [string length $prefix] $prefix [get_full_name $leaf]]
             set leaf_direction [get_property $leaf direction]
             if { $inside && (($direction eq "input" && $leaf_direction eq "input") ||
@@ -99,6 +104,7 @@ if { [catch {
               lappend leaves $leaf
             }
           }
+          $connected finish
           lappend boundary [list $name $direction $leaves]
         }
       }
