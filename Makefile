@@ -32,10 +32,11 @@ check-early-phase: phase-place
 	$(SIGNOFF) run signoff/dpd_phase.toml -j $(SIGNOFF_CORES) \
 	  --early $(PHASE_RESULTS)/3_6_place_repair_timing.odb --out $(CI_OUT)/early_dpd_phase
 
-# judge the top's constraints on its synthesized netlist
-check-early-top: phase-abstract top-synth
-	$(SIGNOFF) run signoff/thetford_dpd.toml -j $(SIGNOFF_CORES) \
-	  --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/early_thetford_dpd
+# Judge the top's constraints on its synthesized netlist, against views of
+# the placed partition.
+check-early-top: ci-top-synth
+	$(SIGNOFF) run signoff/thetford_dpd.toml -j $(SIGNOFF_CORES) -D phase_views=$(CI_TOP_WORK)/phase_abstract \
+	  --early $(CI_TOP_WORK)/results/asap7/thetford_dpd/base/1_2_yosys.v --out $(CI_OUT)/early_thetford_dpd
 
 check-early: check-early-phase check-early-top
 

@@ -9,3 +9,8 @@ source [file join [file dirname [info script]] thetford_dpd.func.sdc]
 # check of scan_en at the clk_f period is no real path. Sign-off's shift mode
 # times its setup at 10 ns.
 set_false_path -setup -from [get_ports scan_en]
+
+# Time the scan path into each flop, lockup latch and partition for hold only
+# The functional mode holds scan_en at 0, so these paths never carry data at
+# the clk_f period. Sign-off's shift mode times their setup at 10 ns.
+set_false_path -setup -to [get_pins -quiet {*/SI scan_lockup_*/D u_phase*/scan_in*}]

@@ -3,8 +3,10 @@
 TOP_CONFIG ?= $(CURDIR)/flow/thetford_dpd/config.mk
 TOP_WORK ?= $(CURDIR)/build/thetford_dpd
 TOP_RESULTS = $(TOP_WORK)/results/asap7/thetford_dpd/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/thetford_dpd/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/thetford_dpd/base
 TOP_ABSTRACT ?= $(TOP_WORK)/phase_abstract
-TOP_CORES ?= 4
+TOP_CORES ?= 6
 TOP_SCRIPTS = $(CURDIR)/flow/scripts
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on make's
@@ -21,54 +23,72 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   $(if $(TOP_RTL),VERILOG_FILES='$(TOP_RTL)') \
   $(if $(TOP_SDC),SDC_FILE='$(TOP_SDC)')
 
-# placed partition whose abstract the top reads
-TOP_PHASE_CONFIG ?= $(CURDIR)/flow/dpd_phase/config.mk
-TOP_PHASE_RESULTS ?= $(CURDIR)/build/dpd_phase/results/asap7/dpd_phase/base
-TOP_PHASE_DB ?= $(firstword $(wildcard $(TOP_PHASE_RESULTS)/3_6_place_repair_timing.odb) \
-  $(TOP_PHASE_RESULTS)/3_place.odb)
-TOP_PHASE_SDC ?= $(TOP_PHASE_RESULTS)/3_place.sdc
+# routed partition whose views the top reads
+TOP_PHASE_VIEWS ?= $(CURDIR)/build/dpd_phase/views
+TOP_VIEW_FILES = dpd_phase.lef dpd_phase_slow.lib dpd_phase_typical.lib dpd_phase_fast.lib
+
+TOP_RTL_FILES = $(or $(TOP_RTL),$(filter-out $(CURDIR)/rtl/dpd_phase.v $(CURDIR)/rtl/phase_%.v, \
+  $(sort $(wildcard $(CURDIR)/rtl/*.v))))
+TOP_SDC_FILES = $(or $(TOP_SDC),$(wildcard $(CURDIR)/constraints/thetford_dpd.*.sdc $(CURDIR)/constraints/common.tcl) \
+  $(TOP_SCRIPTS)/top_constraints.tcl)
+TOP_SETTINGS = $(TOP_DONT_USE) threads $(TOP_CORES)
+
+# Each stage hashes the configuration up to the heading of the first section
+# that it does not read, so later settings leave earlier stages as they are.
+# $(1) that heading
+top_config_upto = <(awk '/^\# $(1)$$/ { exit } { print }' $(TOP_CONFIG) | sed '$${/^$$/d}')
+
+# Run a stage only when the hash of its inputs differs from the last run.
+# $(1) stage name, $(2) input files, $(3) commands
+define top_stage
+	@set -euo pipefail; mkdir -p $(TOP_WORK); \
+	hash=$$( { cat $(2) $(TOP_SDC_FILES); echo '$(TOP_SETTINGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(TOP_WORK)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "top-$(1): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_WORK)/$(1).hash; start=$$(date +%s); \
+	  { $(3); } || exit 1; \
+	  echo "$$hash" > $(TOP_WORK)/$(1).hash; \
+	  echo "top-$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
 
 .PHONY: phase-abstract top-synth top-floorplan top-place top-check-floorplan top-image
 
-# Write the partition's LEF and one Liberty view a corner, each in a session of
-# its own, so the fast view keeps the fast clock-to-output. The SDC loses its
-# driving cells, which write_timing_model would count into every arc.
+# Copy the routed partition's LEF and Liberty views. Each view was written in
+# a session of its own corner, from an SDC without driving cells.
 phase-abstract:
-	@set -euo pipefail; test -f $(TOP_PHASE_DB); \
-	mkdir -p $(TOP_ABSTRACT)/logs; \
-	ln -sf $(TOP_PHASE_DB) $(TOP_ABSTRACT)/3_place.odb; \
-	grep -v '^set_driving_cell' $(TOP_PHASE_SDC) > $(TOP_ABSTRACT)/3_place.sdc; \
-	for corner in slow typical fast; do \
-	  echo "phase-abstract: $$corner view from $(TOP_PHASE_DB)"; \
-	  $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_PHASE_CONFIG) \
-	    WORK_HOME=$(TOP_ABSTRACT)/work RESULTS_DIR=$(TOP_ABSTRACT) LOG_DIR=$(TOP_ABSTRACT)/logs/$$corner \
-	    NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place CORNERS=$$corner \
-	    SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
-	    FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES)' \
-	    do-generate_abstract > $(TOP_ABSTRACT)/logs/$$corner.log 2>&1 || \
-	    { tail -20 $(TOP_ABSTRACT)/logs/$$corner.log; exit 1; }; \
-	  test -s $(TOP_ABSTRACT)/dpd_phase_$$corner.lib; \
-	done; \
-	test -s $(TOP_ABSTRACT)/dpd_phase.lef; \
-	grep -m1 SIZE $(TOP_ABSTRACT)/dpd_phase.lef
+	$(call top_stage,abstract,$(addprefix $(TOP_PHASE_VIEWS)/,$(TOP_VIEW_FILES)),\
+	  rm -rf $(TOP_ABSTRACT) && mkdir -p $(TOP_ABSTRACT) && \
+	  cp $(addprefix $(TOP_PHASE_VIEWS)/,$(TOP_VIEW_FILES)) $(TOP_ABSTRACT)/ && \
+	  grep -m1 SIZE $(TOP_ABSTRACT)/dpd_phase.lef)
 
 # synthesize the top with the partition as a black box
-top-synth:
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+TOP_SYNTH_INPUTS = $(call top_config_upto,floorplan) $(TOP_RTL_FILES) \
+  $(TOP_ABSTRACT)/dpd_phase.lef $(TOP_SCRIPTS)/synth_gates.tcl
+top-synth: phase-abstract
+	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),\
+	  $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth)
 
 # die, macros, taps and power grid
-top-floorplan:
-	$(TOP_ORFS) clean_floorplan
-	$(TOP_ORFS) floorplan
+TOP_FLOORPLAN_INPUTS = $(call top_config_upto,placement) $(TOP_WORK)/abstract.hash \
+  $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
+  $(addprefix $(TOP_SCRIPTS)/,top_die.tcl top_macros.tcl top_query.tcl top_scan_swap.tcl \
+    top_pdn.tcl top_layer_rc.tcl)
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),\
+	  $(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan)
 
 # place, repair timing and report slack by clock
-top-place:
-	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) place
-	$(TOP_ORFS) do-3_6_place_repair_timing
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
-	  TIMING_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_PLACE_INPUTS = $(call top_config_upto,clock tree) $(TOP_WORK)/floorplan.hash \
+  $(addprefix $(TOP_SCRIPTS)/,top_pins.tcl top_global_place.tcl top_resize.tcl \
+    top_scan_stitch.tcl top_timing.tcl)
+top-place: top-floorplan
+	$(call top_stage,place,$(TOP_PLACE_INPUTS),\
+	  $(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && \
+	  $(TOP_ORFS) do-3_6_place_repair_timing && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	    TIMING_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb)
 
 # draw the placed top
 top-image:
@@ -81,15 +101,59 @@ top-check-floorplan:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan_top \
 	  CHECK_DB=$(or $(CHECK_DB),$(TOP_RESULTS)/3_6_place_repair_timing.odb) CHECK_SYNTH_DB=$(TOP_RESULTS)/1_synth.odb
 
-.PHONY: top-cts top-route
+.PHONY: top-cts top-route top-final
 
-# build the clock tree, hang the SRAMs on it and repair timing
-top-cts:
-	$(TOP_ORFS) clean_cts
-	$(TOP_ORFS) do-cts
+# Report a stage's timing and clock tree, and stop on its floors.
+# $(1) stage, $(2) database, $(3) SDC, $(4) parasitics, $(5) more settings
+top_report = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_stage_report.tcl \
+  RUN_LOG_NAME_STEM=$(1)_report STAGE_NAME=$(1) STAGE_DB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) $(5)
 
-# route globally and report the tree and slack on its parasitics
-top-route:
-	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) do-5_1_grt
-	grep -A3 'Final congestion report' $(TOP_WORK)/logs/asap7/thetford_dpd/base/5_1_grt.log || true
+TOP_CTS_INPUTS = $(call top_config_upto,global route) $(TOP_WORK)/place.hash \
+  $(wildcard $(TOP_SCRIPTS)/top_cts_*.tcl) $(TOP_SCRIPTS)/top_shift_hold.tcl $(TOP_SCRIPTS)/top_stage_report.tcl
+TOP_ROUTE_INPUTS = $(call top_config_upto,final report) $(TOP_WORK)/cts.hash \
+  $(wildcard $(TOP_SCRIPTS)/top_route_*.tcl)
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_WORK)/route.hash \
+  $(TOP_SCRIPTS)/top_final_setup.tcl $(TOP_SCRIPTS)/top_routed_image.tcl \
+  $(TOP_PHASE_GDS)
+
+# Global routing must end without overflow, with setup and hold within these
+# many ps of met, before the detailed router starts. The first full pass
+# routes through the misses of its trees, which stand in the pending list.
+TOP_GRT_SETUP_FLOOR ?= -400
+TOP_GRT_HOLD_FLOOR ?= -150
+
+# Build the clock trees, hang the SRAMs on them and repair timing. The flow's
+# tree step reads 3_place.odb, which it copies from before the placement
+# repair, so the repaired database takes its place.
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),\
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
+	  $(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    SHIFT_DB=4_cts.odb && \
+	  $(call top_report,4_cts,4_cts.odb,4_cts.sdc,placement) && \
+	  $(call top_report,4_cts,4_cts.odb,4_cts.sdc,placement,STAGE_MODE=shift))
+
+# route globally, judge the result, then route in detail and fill
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),\
+	  $(TOP_ORFS) clean_route && $(TOP_ORFS) do-5_1_grt && \
+	  grep -A3 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | tail -4 && \
+	  $(call top_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing,\
+	    STAGE_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) STAGE_HOLD_FLOOR=$(TOP_GRT_HOLD_FLOOR)) && \
+	  $(call top_report,5_1_grt,5_1_grt.odb,5_1_grt.sdc,global_routing,STAGE_MODE=shift) && \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  grep 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1)
+
+# the partition's routed layout, merged into the top's GDS
+TOP_PHASE_GDS ?= $(CURDIR)/build/dpd_phase/results/asap7/dpd_phase/base/6_final.gds
+
+# write the final database, parasitics, report, GDS and picture
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),\
+	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) do-finish && \
+	  $(TOP_ORFS) PHASE_GDS=$(TOP_PHASE_GDS) do-gds && \
+	  $(call top_report,6_final,6_final.odb,6_final.sdc,spef) && \
+	  $(call top_report,6_final,6_final.odb,6_final.sdc,spef,STAGE_MODE=shift) && \
+	  $(TOP_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(TOP_SCRIPTS)/top_routed_image.tcl RUN_LOG_NAME_STEM=6_image \
+	    IMAGE_FILE=$(TOP_WORK)/thetford_dpd_routed.png IMAGE_PIXELS=900)

@@ -1,164 +1,242 @@
-# Top clock hookup and timing repair
+# Top clock padding and timing repair
 source $::env(PROJECT_SCRIPTS)/top_cts_report.tcl
 set block [ord::get_db_block]
+set ::corner [lindex $::env(CORNERS) 0]
+set ::pad_count 0
 
-# Return the nets of a built tree that reach registers, walking down from a
-# driver pin through the tree's buffers.
-proc tree_leaf_nets { net } {
-  set leaves {}
-  set pending [list $net]
+# supply the builder's buffers
+global_connect
+
+# read the constraints against the built trees
+set ::clock_tree_built 1
+source $::env(SOURCE_SDC_FILE)
+estimate_parasitics -placement
+
+# Return the macro clock pins behind a branch's root, through its buffers.
+proc branch_pins { inst } {
+  set sinks {}
+  set pending [list $inst]
   while { [llength $pending] } {
-    set net [lindex $pending 0]
+    set inst [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK" } {
-        continue
-      }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
       if { [$iterm isOutputSignal] } {
         continue
       }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master isBlock] } {
-        continue
-      }
-      if { [string match BUF* [$master getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        set leaf 1
+      if { [[$load getMaster] isBlock] } {
+        dict set sinks [$load getName]/[[$iterm getMTerm] getName] 1
+      } elseif { [string match BUF* [[$load getMaster] getName]] } {
+        lappend pending $load
       }
     }
-    if { $leaf } {
-      lappend leaves $net
+  }
+  return $sinks
+}
+
+# mean arrival in ps at some clock pins, and their clock
+proc sinks_mean { sinks } {
+  set values {}
+  set clock ""
+  dict for {name pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if { [dict exists $sinks [get_full_name $pin]] && [dict exists $corners $::corner] } {
+        lappend values [expr { [dict get $corners $::corner] * 1e12 }]
+        set clock $name
+      }
     }
   }
-  return $leaves
+  return [list [mean $values] $clock]
 }
 
-# center of a box in microns
-proc box_center { box } {
-  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
-    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+# arrival in ps of a pin's first clock
+proc pin_arrival { name } {
+  dict for {clock corners} [pin_arrivals $name] {
+    return [dict get $corners $::corner]
+  }
+  return 0.0
 }
 
-# driver location of a net in microns
-proc net_driver_location { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [box_center [$iterm getBBox]]
+proc clock_mean { clock { corners "" } } {
+  if { $corners eq "" } {
+    set corners $::corner
+  }
+  set values {}
+  dict for {name arrivals} [partition_arrivals] {
+    if { [lindex [split $name /] end] eq $clock } {
+      foreach corner $corners {
+        lappend values [dict get $arrivals $corner]
+      }
     }
   }
-  return {}
+  return [mean $values]
 }
 
-# Hang each SRAM on the nearest leaf of its own clock's register tree, so it
-# is clocked with the registers that feed and read it.
-dict for {name driver} $::sram_clock_drivers {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm $::env(TOP_SRAM_CLOCK_PIN)]
-  lassign [split $driver /] driver_inst driver_pin
-  set root [[[$block findInst $driver_inst] findITerm $driver_pin] getNet]
-  lassign [box_center [$pin getBBox]] x y
-  set best ""
-  set best_distance 1e30
-  foreach net [tree_leaf_nets $root] {
-    lassign [net_driver_location $net] net_x net_y
-    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+# Put buffers ahead of a load pin until a measure reaches a goal in ps. The
+# first buffer gives the step, from which the rest are counted.
+proc pad { pin_name goal measure } {
+  set now [{*}$measure]
+  set step 15.0
+  set count 0
+  while { $goal - $now > $::env(TOP_PAD_TOLERANCE) && $count < $::env(TOP_PAD_MOST) } {
+    set number [expr { $count ? max(1, int(($goal - $now) / $step)) : 1 }]
+    set number [expr { min($number, $::env(TOP_PAD_MOST) - $count) }]
+    for { set index 0 } { $index < $number } { incr index } {
+      set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+      set box [$pin getBBox]
+      insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $pin_name] \
+        -buffer_cell $::env(TOP_PAD_CELL) -buffer_name clock_pad_[incr ::pad_count] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+    estimate_parasitics -placement
+    set later [{*}$measure]
+    set step [expr { max(2.0, ($later - $now) / $number) }]
+    set now $later
+    incr count $number
+  }
+  return [list $count $now]
+}
+
+write_top_clock_report $::env(REPORTS_DIR)/4_top_clock_built.txt
+
+# Pad the early trunks at their roots, so that every clock reaches the
+# partitions with the latest. The gate's path to clk_f is slower than the
+# dividers' at SS and faster at FF, so the means of both corners are
+# matched, which leaves the two corners' offsets equal and opposite.
+proc align_trunks { } {
+  set goal 0.0
+  foreach clock $::env(TOP_PARTITION_CLOCKS) {
+    set goal [expr { max($goal, [clock_mean $clock $::env(CORNERS)]) }]
+  }
+  foreach entry $::clock_roots {
+    lassign $entry kind name inst
+    if { $kind eq "trunk" } {
+      lassign [pad [$inst getName]/A $goal [list clock_mean $name $::env(CORNERS)]] count now
+      puts [format "Trunk %s: %d root pads, mean of corners %.1f ps against %.1f ps" $name $count $now $goal]
     }
   }
-  if { $best eq "" } {
-    set best $root
-  }
-  $pin connect $best
-  puts [format "Hung %s on %s, driver %.1f um away" $name [$best getName] $best_distance]
 }
+align_trunks
 
-# read the constraints against the built tree
-set ::clock_tree_built 1
-source $::env(SOURCE_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Pad the early partition clock pins with buffers until every clock reaches
-# every partition within a few ps of the latest pin, because the partition
-# times its crossings from clocks that arrive together at its pins. Pins on
-# one net speed each other up as they leave it, so pad in rounds.
-proc pad_pin { name count } {
-  set pin [get_pins $name]
-  for { set index 0 } { $index < $count } { incr index } {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    insert_buffer -net [$net getName] -load_pins $pin -buffer_cell $::env(TOP_PARTITION_PAD_CELL) \
-      -location [box_center [[sta::sta_to_db_pin $pin] getBBox]] \
-      -buffer_name partition_pad_[incr ::partition_pad_count]
-  }
-}
-
-set corner [lindex $::env(CORNERS) 0]
-set ::partition_pad_count 0
-set before [partition_arrivals]
-set goal 0.0
-dict for {name corners} $before {
-  set goal [expr { max($goal, [dict get $corners $corner]) }]
-}
-puts [format "Padding partition clock pins to %.1f ps at %s" $goal $corner]
-set tolerance $::env(TOP_PARTITION_PAD_TOLERANCE)
-set step $::env(TOP_PARTITION_PAD_STEP)
-set added {}
-for { set round 1 } { $round <= $::env(TOP_PARTITION_PAD_ROUNDS) } { incr round } {
-  set now [partition_arrivals]
-  set padded 0
-  dict for {name corners} $now {
-    set deficit [expr { $goal - [dict get $corners $corner] }]
-    set count [expr { max(1, int($deficit / $step / 2)) }]
-    if { [dict exists $added $name] } {
-      set count [expr { min($count, $::env(TOP_PARTITION_PAD_MOST) - [dict get $added $name]) }]
-    }
-    if { $deficit > $tolerance && $count > 0 } {
-      pad_pin $name $count
-      dict incr added $name $count
-      incr padded $count
+# Pad each early partition pin to the latest pin of its clock
+foreach clock $::env(TOP_PARTITION_CLOCKS) {
+  set goal 0.0
+  dict for {name corners} [partition_arrivals] {
+    if { [lindex [split $name /] end] eq $clock } {
+      set goal [expr { max($goal, [dict get $corners $::corner]) }]
     }
   }
-  puts "Pad round $round: $padded buffers"
-  if { $padded == 0 } {
-    break
+  dict for {name corners} [partition_arrivals] {
+    if { [lindex [split $name /] end] eq $clock } {
+      lassign [pad $name $goal [list pin_arrival $name]] count now
+      puts [format "Pin %-16s %d pads, %.1f ps against %.1f ps" $name $count $now $goal]
+    }
   }
-  estimate_parasitics -placement
 }
-dict for {name corners} [partition_arrivals] {
-  puts [format "%-16s %7.1f -> %7.1f ps" $name [dict get $before $name $corner] [dict get $corners $corner]]
-}
-puts "Added $::partition_pad_count partition pad buffers"
 
-# legalize the new buffers
+# Pad the register roots and SRAM branches so that each clock's registers
+# and SRAMs are clocked with the partitions' own registers. Those sit the
+# view's clock tree path behind the pin, taken midway between its bounds.
+foreach clock $::env(TOP_PARTITION_CLOCKS) {
+  dict set targets $clock [expr { [clock_mean $clock] + \
+    ([view_latency $clock min] + [view_latency $clock max]) / 2.0 }]
+}
+# Clock the clock and reset units' registers ahead of the partitions'. They
+# feed the dividers and root gates, which take the clock at the root, and
+# send the resets and take strobes from the north edge to every partition.
+proc unit_registers { sinks } {
+  foreach name [dict keys $sinks] {
+    foreach pattern $::env(TOP_CLOCK_UNIT) {
+      if { [string match $pattern $name] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc branch_mean { sinks } {
+  return [mean [lmap name [dict keys $sinks] { pin_arrival $name }]]
+}
+proc group_mean { sinks } {
+  return [lindex [sinks_mean $sinks] 0]
+}
+foreach entry $::clock_roots {
+  lassign $entry kind name inst
+  if { $kind eq "trunk" } {
+    continue
+  }
+  if { $kind eq "branch" } {
+    set sinks [branch_pins $inst]
+    set measure [list branch_mean $sinks]
+    set clock [dict keys [pin_arrivals [lindex [dict keys $sinks] 0]]]
+  } else {
+    set sinks {}
+    foreach name [dict get $::register_members [$inst getName]] {
+      dict set sinks $name 1
+    }
+    set measure [list group_mean $sinks]
+    set clock [lindex [sinks_mean $sinks] 1]
+  }
+  if { ![dict exists $targets $clock] } {
+    puts "Root [$inst getName] ($clock) has no partition target, left as built"
+    continue
+  }
+  set target [dict get $targets $clock]
+  if { [unit_registers $sinks] } {
+    set target [expr { $target - $::env(TOP_CLOCK_UNIT_LEAD) }]
+  }
+  lassign [pad [$inst getName]/A $target $measure] count now
+  puts [format "Root %-30s %s, %d sinks, %d pads: %.1f ps against %.1f ps" [$inst getName] $clock \
+    [dict size $sinks] $count $now $target]
+}
+
+# Keep repair off the unit's clock path, whose dividers and inverters it
+# would otherwise size as data cells and so move the divided trunks.
+foreach name $::clock_path_cells {
+  set_dont_touch [get_cells [string map {\\ {}} $name]]
+}
+foreach name $::clock_path_nets {
+  set_dont_touch [get_nets [string map {\\ {}} $name]]
+}
+
+# Legalize the pads and align the trunks once more, because the pads on the
+# shared roots and their legalization move the trunks by up to 40 ps.
 detailed_placement
 estimate_parasitics -placement
+align_trunks
+detailed_placement
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^(trunk_|branch_|clock_pad_|registers_)} [[$iterm getInst] getName]] } {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
 
 # Read the constraints once more, so that the port budgets count from the
-# registers' arrival on the finished tree.
+# registers' arrival on the finished trees.
 source $::env(SOURCE_SDC_FILE)
 estimate_parasitics -placement
 write_top_clock_report $::env(REPORTS_DIR)/4_top_clock_pre_repair.txt
 write_slack_by_clock $::env(REPORTS_DIR)/4_top_slack_pre_repair.txt
 
-# keep the tree before repair
+# keep the trees before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 
 # repair setup and hold at both corners
 repair_timing_helper
+
+# Repair hold on its own, because the combined repair keeps the setup margin
+# and refuses hold buffers on paths with less setup slack than that.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
 
-# report the tree and slack
+check_placement -verbose
+
+# report the trees and slack
 write_top_clock_report $::env(REPORTS_DIR)/4_top_clock.txt
 write_slack_by_clock $::env(REPORTS_DIR)/4_top_slack.txt

@@ -5,6 +5,10 @@ if { [info commands ::clock_arrival::latencies] eq "" } {
   source /opt/signoff/sdc.tcl
 }
 
+proc mean { values } {
+  return [expr { [llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0 }]
+}
+
 # arrival in ps of each clock at one pin, by corner
 proc pin_arrivals { name } {
   sta::worst_slack_cmd max
@@ -48,8 +52,8 @@ proc partition_arrivals { } {
 }
 
 # clock tree path of a partition view, in ps
-proc view_latency { clock kind } {
-  foreach lib $::env(SLOW_LIB_FILES) {
+proc view_latency { clock kind { corner slow } } {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
     if { [string match *$::env(TOP_PARTITION_MASTER)* [file tail $lib]] } {
       set text [read [set channel [open $lib]]]
       close $channel
@@ -65,6 +69,22 @@ proc view_latency { clock kind } {
   return ""
 }
 
+# Tell whether a clock pin belongs to a tree register. Units held at the
+# root, clock gates, macros and the lockup latches, which act only in shift,
+# are left out.
+proc tree_sink { pin } {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if { [[$inst getMaster] isBlock] || [regexp {^(ICG|DLL)} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach pattern $::env(TOP_CLOCK_UNIT) {
+    if { [string match $pattern [get_full_name [$pin instance]]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Write insertion and skew at the top's registers, the partition pins and the
 # SRAMs, with the window of all clocks at the partition pins.
 proc write_top_clock_report { file_name } {
@@ -72,6 +92,7 @@ proc write_top_clock_report { file_name } {
   set pins [partition_arrivals]
   set report [open $file_name w]
   foreach corner {slow fast} {
+    set own {}
     puts $report "Clock arrival at $corner (ps), top registers and SRAMs"
     puts $report [format "%-8s %6s %8s %8s %8s %8s" clock sinks mean least most skew]
     dict for {clock sinks} $registers {
@@ -90,6 +111,50 @@ proc write_top_clock_report { file_name } {
         [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] $least $most [expr { $most - $least }]]
     }
 
+    puts $report "\nTree sinks at $corner (ps), flops outside the clock and reset units, and the SRAMs"
+    puts $report [format "%-8s %6s %8s %8s %8s %8s" clock sinks mean least most skew]
+    dict for {clock sinks} $registers {
+      set values {}
+      dict for {pin corners} $sinks {
+        if { ![dict exists $corners $corner] || ![tree_sink $pin] } {
+          continue
+        }
+        lappend values [expr { [dict get $corners $corner] * 1e12 }]
+      }
+      foreach inst [[ord::get_db_block] getInsts] {
+        if { [[$inst getMaster] getName] eq $::env(TOP_SRAM_MASTER) } {
+          dict for {name arrivals} [pin_arrivals [$inst getName]/$::env(TOP_SRAM_CLOCK_PIN)] {
+            if { $name eq $clock } {
+              lappend values [dict get $arrivals $corner]
+            }
+          }
+        }
+      }
+      if { ![llength $values] } {
+        continue
+      }
+      set least [tcl::mathfunc::min {*}$values]
+      set most [tcl::mathfunc::max {*}$values]
+      dict set own $clock [list $least $most]
+      puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f" $clock [llength $values] \
+        [mean $values] $least $most [expr { $most - $least }]]
+    }
+
+    puts $report [format "\n%-8s %-16s %6s %8s %8s %8s" clock unit sinks mean least most]
+    dict for {clock sinks} $registers {
+      set units {}
+      dict for {pin corners} $sinks {
+        if { [dict exists $corners $corner] } {
+          set unit [lindex [split [get_full_name $pin] ./] 0]
+          dict lappend units $unit [expr { [dict get $corners $corner] * 1e12 }]
+        }
+      }
+      dict for {unit values} $units {
+        puts $report [format "%-8s %-16s %6d %8.1f %8.1f %8.1f" $clock $unit [llength $values] \
+          [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      }
+    }
+    set flat {}
     puts $report "\nPartition clock pins at $corner (ps), top's part"
     set window {}
     foreach clock $::env(TOP_PARTITION_CLOCKS) {
@@ -107,12 +172,26 @@ proc write_top_clock_report { file_name } {
       set most [tcl::mathfunc::max {*}$values]
       puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f   view %s / %s" $clock [llength $values] \
         [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] $least $most [expr { $most - $least }] \
-        [view_latency $clock min] [view_latency $clock max]]
+        [view_latency $clock min $corner] [view_latency $clock max $corner]]
+      dict set flat $clock [list [expr { $least + [view_latency $clock min $corner] }] \
+        [expr { $most + [view_latency $clock max $corner] }]]
     }
     if { [llength $window] } {
       puts $report [format "window over all partition clock pins %.1f ps" \
         [expr { [tcl::mathfunc::max {*}$window] - [tcl::mathfunc::min {*}$window] }]]
     }
+    puts $report "\nFlat arrival at $corner (ps), tree sinks with the partitions' own by their views"
+    puts $report [format "%-8s %8s %8s %8s" clock least most skew]
+    dict for {clock span} $flat {
+      lassign $span least most
+      if { [dict exists $own $clock] } {
+        lassign [dict get $own $clock] own_least own_most
+        set least [expr { min($least, $own_least) }]
+        set most [expr { max($most, $own_most) }]
+      }
+      puts $report [format "%-8s %8.1f %8.1f %8.1f" $clock $least $most [expr { $most - $least }]]
+    }
+    puts $report ""
     dict for {inst names} [partition_clock_pins] {
       set line [format "%-9s" $inst]
       set values {}

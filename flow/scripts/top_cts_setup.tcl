@@ -1,24 +1,513 @@
 # Top clock tree setup
+source [file join $::env(PROJECT_SCRIPTS) top_query.tcl]
+set ::block [ord::get_db_block]
+set ::built_nets {}
+set ::clock_roots {}
+set ::register_members {}
+set ::clock_path_cells {}
+set ::clock_path_nets {}
 
 # estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
-# Take the SRAMs off the clock before the tree is built, because the builder
-# would put them on one macro tree with the partitions and clock them well
-# ahead of their registers. The repair hook hangs them on the register tree.
-set ::sram_clock_drivers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] ne $::env(TOP_SRAM_MASTER) } {
-    continue
-  }
-  set pin [$inst findITerm $::env(TOP_SRAM_CLOCK_PIN)]
-  set driver ""
-  foreach iterm [[$pin getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc point_of { iterm } {
+  set box [$iterm getBBox]
+  return [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# point a gap away from the macro edge that carries the pin
+proc outside_point { iterm gap } {
+  lassign [point_of $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set edges [dict create \
+    west [list [expr { $x - [microns [$box xMin]] }] [expr { [microns [$box xMin]] - $gap }] $y] \
+    east [list [expr { [microns [$box xMax]] - $x }] [expr { [microns [$box xMax]] + $gap }] $y] \
+    south [list [expr { $y - [microns [$box yMin]] }] $x [expr { [microns [$box yMin]] - $gap }]] \
+    north [list [expr { [microns [$box yMax]] - $y }] $x [expr { [microns [$box yMax]] + $gap }]]]
+  set best ""
+  dict for {side entry} $edges {
+    if { $best eq "" || [lindex $entry 0] < [lindex $best 0] } {
+      set best $entry
     }
   }
-  dict set ::sram_clock_drivers [$inst getName] $driver
-  $pin disconnect
-  puts "Disconnected [$inst getName] clock from $driver"
+  return [lrange $best 1 2]
 }
+
+proc clock_buffer { name master x y } {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Name a net apart from its driver, because the SPEF reader takes the
+# internal nodes of a net named like an instance for that instance's pins.
+proc clock_net { name } {
+  set name ${name}_net
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  lappend ::built_nets $name
+  return $net
+}
+
+proc drive { inst net } {
+  [$inst findITerm Y] connect $net
+}
+
+proc feed { inst net } {
+  [$inst findITerm A] connect $net
+}
+
+# Lead a net through repeaters, one every TOP_TRUNK_STEP um along an L path
+# that runs across first, and return the net at the far end.
+proc lead_net { prefix net from to } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set across [expr { abs($x1 - $x0) }]
+  set length [expr { $across + abs($y1 - $y0) }]
+  set count [expr { max(0, int(ceil($length / $::env(TOP_TRUNK_STEP))) - 1) }]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set distance [expr { $length * $index / ($count + 1) }]
+    if { $distance <= $across } {
+      set x [expr { $x0 + ($x1 > $x0 ? 1 : -1) * $distance }]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr { $y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across) }]
+    }
+    set repeater [clock_buffer ${prefix}_repeater_$index $::env(TOP_TRUNK_CELL) $x $y]
+    feed $repeater $net
+    set net [clock_net ${prefix}_repeater_$index]
+    drive $repeater $net
+  }
+  return $net
+}
+
+# Put a leaf buffer beside each pin and return the leaves as {inst x y}.
+proc leaf_buffers { prefix pins } {
+  set leaves {}
+  set index 0
+  foreach pin $pins {
+    lassign [outside_point $pin 1.0] x y
+    set leaf [clock_buffer ${prefix}_leaf_$index $::env(TOP_LEAF_CELL) $x $y]
+    set net [clock_net ${prefix}_leaf_$index]
+    $pin disconnect
+    $pin connect $net
+    drive $leaf $net
+    lappend leaves [list $leaf $x $y $pin]
+    incr index
+  }
+  return $leaves
+}
+
+# Build a matched trunk from a root net to the partition pins of one clock.
+# Each row's two leaves are fed from a tap in the channel that is equally
+# far from both, and rows are paired upwards, each parent midway between
+# its children, so that every pin sees the same wire and cells.
+proc build_trunk { clock net driver_point pins offset } {
+  set prefix trunk_$clock
+  set x [expr { $::channel_x + $offset }]
+  set rows {}
+  foreach leaf [leaf_buffers $prefix $pins] {
+    set row [expr { int(round([center_y [[lindex $leaf 3] getInst]] / 5.0)) }]
+    dict lappend rows $row $leaf
+  }
+  set nodes {}
+  set index 0
+  foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    set leaves [dict get $rows $row]
+    if { [llength $leaves] != 2 } {
+      error "a partition row near [expr { 5 * $row }] um holds [llength $leaves] $clock pins, not 2"
+    }
+    lassign [lindex $leaves 0] first first_x first_y
+    lassign [lindex $leaves 1] second second_x second_y
+    if { $first_y < $second_y } {
+      lassign [list $second $second_x $second_y $first $first_x $first_y] \
+        first first_x first_y second second_x second_y
+    }
+    set y [expr { (abs($x - $first_x) - abs($x - $second_x) + $first_y + $second_y) / 2.0 }]
+    set y [expr { min($first_y, max($second_y, $y)) }]
+    set tap [clock_buffer ${prefix}_row_$index $::env(TOP_TRUNK_CELL) $x $y]
+    set tap_net [clock_net ${prefix}_row_$index]
+    drive $tap $tap_net
+    feed $first $tap_net
+    feed $second $tap_net
+    lappend nodes [list $tap $y]
+    incr index
+  }
+  set level 0
+  while { [llength $nodes] > 1 } {
+    if { [llength $nodes] % 2 } {
+      error "$clock trunk has an odd number of branches at level $level"
+    }
+    set parents {}
+    set index 0
+    foreach {upper lower} $nodes {
+      set y [expr { ([lindex $upper 1] + [lindex $lower 1]) / 2.0 }]
+      set parent [clock_buffer ${prefix}_node_${level}_$index $::env(TOP_TRUNK_CELL) $x $y]
+      set parent_net [clock_net ${prefix}_node_${level}_$index]
+      drive $parent $parent_net
+      feed [lindex $upper 0] $parent_net
+      feed [lindex $lower 0] $parent_net
+      lappend parents [list $parent $y]
+      incr index
+    }
+    set nodes $parents
+    incr level
+  }
+  lassign [lindex $nodes 0] center center_y
+  set root [clock_buffer ${prefix}_root $::env(TOP_TRUNK_CELL) {*}$driver_point]
+  feed $root $net
+  set root_net [clock_net ${prefix}_root]
+  drive $root $root_net
+  feed $center [lead_net $prefix $root_net $driver_point [list $x $center_y]]
+  puts [format "Trunk %s: %d pins, centre at %.1f %.1f um" $clock [llength $pins] $x $center_y]
+  return $root
+}
+
+# Build a branch from a root net to a group of SRAM clock pins, with one
+# buffer at the group's centre that drives a leaf beside each pin.
+proc build_branch { name net driver_point pins } {
+  set prefix branch_$name
+  set leaves [leaf_buffers $prefix $pins]
+  set x [mean [lmap leaf $leaves { lindex $leaf 1 }]]
+  set y [mean [lmap leaf $leaves { lindex $leaf 2 }]]
+  set center [clock_buffer ${prefix}_centre $::env(TOP_TRUNK_CELL) $x $y]
+  set center_net [clock_net ${prefix}_centre]
+  drive $center $center_net
+  foreach leaf $leaves {
+    feed [lindex $leaf 0] $center_net
+  }
+  set root [clock_buffer ${prefix}_root $::env(TOP_TRUNK_CELL) {*}$driver_point]
+  feed $root $net
+  set root_net [clock_net ${prefix}_root]
+  drive $root $root_net
+  feed $center [lead_net $prefix $root_net $driver_point [list $x $y]]
+  puts [format "Branch %s: %d SRAM pins, centre at %.1f %.1f um" $name [llength $pins] $x $y]
+  return $root
+}
+
+# Move a root's registers to a net of their own, driven by a buffer at their
+# centre that is led from the root through repeaters, so that the builder
+# makes a compact tree around them.
+proc build_register_root { name net driver_point iterms } {
+  set prefix registers_$name
+  set xs {}
+  set ys {}
+  set members {}
+  foreach iterm $iterms {
+    lassign [point_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend members [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set gate [$iterm getInst]
+    if { [string match ICG* [[$gate getMaster] getName]] } {
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lappend members [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
+        }
+      }
+    }
+  }
+  set x [mean $xs]
+  set y [mean $ys]
+  set center [clock_buffer ${prefix}_root $::env(TOP_TRUNK_CELL) $x $y]
+  set register_net [odb::dbNet_create $::block $prefix]
+  $register_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+  drive $center $register_net
+  set lead [clock_buffer ${prefix}_lead $::env(TOP_TRUNK_CELL) {*}$driver_point]
+  feed $lead $net
+  set lead_net [clock_net ${prefix}_lead]
+  drive $lead $lead_net
+  feed $center [lead_net $prefix $lead_net $driver_point [list $x $y]]
+  dict set ::register_members [$lead getName] $members
+  puts [format "Registers of %s: %d loads behind a root at %.1f %.1f um" $name [llength $iterms] $x $y]
+  return $lead
+}
+
+# Split a root's registers by the unit that owns them, because one tree
+# over units at opposite ends of the die spread its arrivals over 300 ps.
+# A unit of fewer than four registers joins the nearest unit within 60 um.
+proc register_clusters { iterms } {
+  set clusters {}
+  foreach iterm $iterms {
+    set unit [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] .] 0]
+    dict lappend clusters $unit $iterm
+  }
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set centres {}
+    dict for {unit members} $clusters {
+      dict set centres $unit [list [mean [lmap iterm $members { lindex [point_of $iterm] 0 }]] \
+        [mean [lmap iterm $members { lindex [point_of $iterm] 1 }]]]
+    }
+    dict for {unit members} $clusters {
+      if { [llength $members] >= 4 } {
+        continue
+      }
+      lassign [dict get $centres $unit] x y
+      set nearest ""
+      set best 60.0
+      dict for {other centre} $centres {
+        lassign $centre other_x other_y
+        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+        if { $other ne $unit && $distance < $best } {
+          set nearest $other
+          set best $distance
+        }
+      }
+      if { $nearest ne "" } {
+        dict lappend clusters $nearest {*}$members
+        dict unset clusters $unit
+        set merged 1
+        break
+      }
+    }
+  }
+
+  # Halve a unit that spans more than TOP_CLUSTER_SPAN um across its longer
+  # side, because the builder's tree over the gather's 250 um strip spread
+  # its arrivals over 120 ps.
+  set split 1
+  while { $split } {
+    set split 0
+    dict for {unit members} $clusters {
+      set xs [lmap iterm $members { lindex [point_of $iterm] 0 }]
+      set ys [lmap iterm $members { lindex [point_of $iterm] 1 }]
+      set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+      set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      if { max($width, $height) <= $::env(TOP_CLUSTER_SPAN) || [llength $members] < 8 } {
+        continue
+      }
+      set axis [expr { $height > $width ? 1 : 0 }]
+      set sorted [lsort -real -index 1 [lmap iterm $members { list $iterm [lindex [point_of $iterm] $axis] }]]
+      set half [expr { [llength $sorted] / 2 }]
+      dict unset clusters $unit
+      dict set clusters ${unit}_0 [lmap entry [lrange $sorted 0 [expr { $half - 1 }]] { lindex $entry 0 }]
+      dict set clusters ${unit}_1 [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+      set split 1
+      break
+    }
+  }
+  return $clusters
+}
+
+# the clock unit's muxes and root gates
+proc unit_clock_cell { inst } {
+  if { ![regexp {^(AO22|ICG)} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set output [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]]
+  if { [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    return 0
+  }
+  foreach pattern $::env(TOP_CLOCK_UNIT) {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slvt { master } {
+  regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_SL} name
+  return [[ord::get_db] findMaster $name]
+}
+
+# find the channel between the partition columns
+set centers {}
+foreach inst [$::block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(TOP_PARTITION_MASTER) } {
+    lappend centers [center_x $inst]
+  }
+}
+set ::channel_x [mean $centers]
+
+# Put the unit's clock path in SLVT and size the dividers up, so that the
+# divided clocks leave their flops without a weak inverter and slow slew.
+set roots {}
+foreach inst [$::block getInsts] {
+  if { ![unit_clock_cell $inst] } {
+    continue
+  }
+  $inst swapMaster [slvt [[$inst getMaster] getName]]
+  lappend ::clock_path_cells [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { ![$driver isOutputSignal] || ![string match INV* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set inverter [$driver getInst]
+      set net [[$inverter findITerm A] getNet]
+      set flop ""
+      for { set depth 0 } { $depth < 4 && $flop eq "" && $net ne "NULL" } { incr depth } {
+        foreach source [$net getITerms] {
+          if { ![$source isOutputSignal] } {
+            continue
+          }
+          set cell [$source getInst]
+          if { [string match SDFH* [[$cell getMaster] getName]] } {
+            set flop $cell
+            set flop_net $net
+          } elseif { [string match BUF* [[$cell getMaster] getName]] } {
+            set net [[$cell findITerm A] getNet]
+          } else {
+            set net NULL
+          }
+        }
+      }
+      if { $flop eq "" } {
+        continue
+      }
+      # Take the inverter straight from the flop, past buffers that repair
+      # put in for the flop's logic loads.
+      if { [[$inverter findITerm A] getNet] ne $flop_net } {
+        [$inverter findITerm A] disconnect
+        [$inverter findITerm A] connect $flop_net
+      }
+      $flop swapMaster [[ord::get_db] findMaster $::env(TOP_DIVIDER_CELL)]
+      $inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+      lappend ::clock_path_cells [$flop getName] [$inverter getName]
+
+      # Put the divider's logic loads behind a buffer of their own, so that
+      # repair of that logic no longer changes the load on the clock path.
+      set loads {}
+      foreach load [$flop_net getITerms] {
+        if { [$load isInputSignal] && [$load getInst] ne $inverter } {
+          lappend loads $load
+        }
+      }
+      set ports [$flop_net getBTerms]
+      if { [llength $loads] || [llength $ports] } {
+        lassign [point_of [$inverter findITerm A]] x y
+        set buffer [clock_buffer divider_fanout_[llength $::clock_path_cells] BUFx4f_ASAP7_75t_SL $x $y]
+        set fanout [odb::dbNet_create $::block divider_fanout_[llength $::clock_path_cells]]
+        foreach load $loads {
+          $load disconnect
+          $load connect $fanout
+        }
+        foreach port $ports {
+          $port disconnect
+          $port connect $fanout
+        }
+        feed $buffer $flop_net
+        drive $buffer $fanout
+      }
+      lappend ::clock_path_nets [$flop_net getName]
+      puts "Divider [$flop getName] now $::env(TOP_DIVIDER_CELL), [$inverter getName] INVx4"
+    }
+  }
+  set output [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]]
+  if { [$output getNet] ne "NULL" } {
+    lappend roots [list $inst [$output getNet]]
+  }
+}
+
+# Sort each root's loads into partition pins, SRAM pins, root gates and the
+# rest, and give the rest a root buffer of its own for the builder.
+set offsets [dict create clk_f -2.4 clk_h 0.0 clk_q 2.4]
+foreach entry $roots {
+  lassign $entry driver net
+  set name [$net getName]
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver_point [point_of $iterm]
+    }
+  }
+  set partitions {}
+  set srams {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { $master eq $::env(TOP_PARTITION_MASTER) } {
+      dict lappend partitions [[$iterm getMTerm] getName] $iterm
+    } elseif { $master eq $::env(TOP_SRAM_MASTER) } {
+      lappend srams $iterm
+    } elseif { ![unit_clock_cell $inst] } {
+      lappend registers $iterm
+    }
+  }
+  dict for {module iterms} [register_clusters $registers] {
+    set root [build_register_root ${name}_$module $net $driver_point $iterms]
+    lappend ::clock_roots [list registers ${name}_$module $root]
+  }
+  dict for {clock pins} $partitions {
+    set root [build_trunk $clock $net $driver_point $pins [dict get $offsets $clock]]
+    lappend ::clock_roots [list trunk $clock $root]
+  }
+  if { [llength $srams] } {
+    set root [build_branch $name $net $driver_point $srams]
+    lappend ::clock_roots [list branch $name $root]
+  }
+}
+
+# Lead each clock port that feeds registers alone to its registers' units
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+foreach bterm [$::block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [lsearch -exact $sources [$bterm getName]] < 0 } {
+    continue
+  }
+  set registers {}
+  set unit 0
+  foreach iterm [$net getITerms] {
+    if { [unit_clock_cell [$iterm getInst]] } {
+      set unit 1
+    }
+    lappend registers $iterm
+  }
+  if { $unit || ![llength $registers] } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set port_point [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+  dict for {module iterms} [register_clusters $registers] {
+    set root [build_register_root [$net getName]_$module $net $port_point $iterms]
+    lappend ::clock_roots [list registers [$net getName]_$module $root]
+  }
+}
+
+# supply the new buffers
+global_connect
+
+# Give the builder every clock net with registers behind it, except the
+# built ones and the clock unit's own, so that it leaves the trunks alone.
+set register_nets {}
+foreach net [$::block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [lsearch -exact $::built_nets [$net getName]] >= 0 } {
+    continue
+  }
+  set unit 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [unit_clock_cell [$iterm getInst]] } {
+      set unit 1
+    } elseif { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { !$unit && $loads } {
+    lappend register_nets [$net getName]
+  }
+}
+puts "Register trees for [llength $register_nets] nets: [join $register_nets { }]"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $register_nets]]

@@ -2,5 +2,93 @@
 
 # Hold the scan enable's net as it is, because the timing-driven placer's
 # rebuffering stops on it (RSZ-2008). It is buffered after placement.
-set enable [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+set block [ord::get_db_block]
+set enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 set_dont_touch [get_nets [$enable getName]]
+
+# find the channel between the partition columns
+set centers {}
+set array_uy 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(TOP_PARTITION_MASTER) } {
+    set box [$inst getBBox]
+    lappend centers [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set array_uy [expr { max($array_uy, [$box yMax]) }]
+  }
+}
+set channel_x [expr { round([tcl::mathop::+ {*}$centers] / double([llength $centers])) }]
+
+# Hold the clock and reset units at the north edge above that channel while
+# the rest is placed, so that the dividers, muxes and root gates sit beside
+# the clock pins, the trunks start where they run down between the columns
+# and the units' logic is drawn to them. The reset synchronizers feed the
+# dividers and the root gate's enable, which are clocked at the root. A fence region made the placer diverge
+# (GPL-0305), so the cells are set firm on free rows instead, and the resize
+# hook releases them for legalization.
+set core [$block getCoreArea]
+set half_width [ord::microns_to_dbu [expr { $::env(TOP_CLOCK_UNIT_WIDTH) / 2.0 }]]
+set lx [expr { $channel_x - $half_width }]
+set ux [expr { $channel_x + $half_width }]
+set uy [$core yMax]
+set ly [expr { max($array_uy, $uy - [ord::microns_to_dbu $::env(TOP_CLOCK_UNIT_HEIGHT)]) }]
+
+# take the unit's registers and clock cells, and the inverters and buffers
+# that feed its clock muxes and gates
+set members {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(TOP_CLOCK_UNIT) {
+    if { [string match $pattern [$inst getName]] } {
+      dict set members [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $members {
+  if { ![regexp {^(AO22|ICG)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set driver [$other getInst]
+      if { [$other isOutputSignal] && [regexp {^(INV|BUF)} [[$driver getMaster] getName]] } {
+        dict set members [$driver getName] $driver
+      }
+    }
+  }
+}
+
+# set them side by side on the rows of that box, top row first
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $ly && [$box yMax] <= $uy && [$box xMin] <= $lx && [$box xMax] >= $ux } {
+    lappend rows [list [$box yMin] $row]
+  }
+}
+set rows [lsort -integer -decreasing -index 0 $rows]
+set site_width [[[lindex $rows 0 1] getSite] getWidth]
+set row_index 0
+set x $lx
+set ::clock_unit_cells {}
+dict for {name inst} $members {
+  set width [[$inst getMaster] getWidth]
+  if { $x + $width > $ux } {
+    incr row_index 2
+    set x $lx
+  }
+  if { $row_index >= [llength $rows] } {
+    error "clock unit box of $::env(TOP_CLOCK_UNIT_WIDTH) x $::env(TOP_CLOCK_UNIT_HEIGHT) um is too small"
+  }
+  lassign [lindex $rows $row_index] y row
+  set origin [[$row getBBox] xMin]
+  set x [expr { $origin + int(ceil(double($x - $origin) / $site_width)) * $site_width }]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr { $x + $width + 4 * $site_width }]
+}
+puts [format "Clock unit held at %.1f-%.1f x %.1f-%.1f um, %d cells" \
+  [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ux] [ord::dbu_to_microns $ly] \
+  [ord::dbu_to_microns $uy] [dict size $members]]

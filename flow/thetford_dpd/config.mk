@@ -12,7 +12,7 @@ export SDC_FILE = $(PROJECT_SCRIPTS)/top_constraints.tcl
 export SOURCE_SDC_FILE = $(PROJECT_DIR)/constraints/thetford_dpd.flow.sdc
 
 # hardened partition and SRAMs
-# The partition is a black box read from its placed abstract, one view a corner.
+# The partition is a black box read from the routed partition's views, one a corner.
 export PHASE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/thetford_dpd/phase_abstract
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -69,33 +69,47 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/top_resize.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
+export TOP_CLOCK_UNIT = u_clock.* u_reset.*
+export TOP_CLOCK_UNIT_WIDTH = 60
+export TOP_CLOCK_UNIT_HEIGHT = 24
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
-# The SRAMs leave the tree while it is built and join the register tree after
-# it. Timing is repaired in the hook, after the SDC is read against the tree.
+# The hook builds matched trunks from the clock unit to the partition clock
+# pins and a branch to each group of SRAM clock pins, and moves the registers
+# behind a root buffer of their own. The builder then makes only the register
+# trees, without its latency balancing, which chained some 50 delay buffers
+# ahead of the dividers. The repair hook pads pins and roots to their targets.
 export PRE_CTS_TCL = $(PROJECT_SCRIPTS)/top_cts_setup.tcl
-# Leave out the builder's latency balancing, because it chained some 50
-# delay buffers ahead of the dividers and 1 ns into clk_h. The repair hook
-# balances the partition pins instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL \
-  -no_insertion_delay
+# Leave out the builder's net repair too, which buffered and cloned the
+# register roots before the trees were built.
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_SCRIPTS)/top_cts_repair.tcl
 export TOP_SRAM_MASTER = fakeram_256x64
 export TOP_SRAM_CLOCK_PIN = clk
 export TOP_PARTITION_MASTER = dpd_phase
 export TOP_PARTITION_CLOCKS = clk_f clk_h clk_q
-export TOP_PARTITION_PAD_CELL = BUFx2_ASAP7_75t_SL
-export TOP_PARTITION_PAD_TOLERANCE = 5
-export TOP_PARTITION_PAD_MOST = 24
-export TOP_PARTITION_PAD_STEP = 15
-export TOP_PARTITION_PAD_ROUNDS = 10
+export TOP_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export TOP_LEAF_CELL = BUFx6f_ASAP7_75t_SL
+export TOP_TRUNK_STEP = 120
+export TOP_DIVIDER_CELL = SDFHx4_ASAP7_75t_SL
+export TOP_PAD_CELL = BUFx2_ASAP7_75t_SL
+export TOP_PAD_TOLERANCE = 5
+export TOP_PAD_MOST = 40
+export TOP_CLOCK_UNIT_LEAD = 300
+export TOP_CLUSTER_SPAN = 125
 
 # timing repair
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # global route
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_report.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_SCRIPTS)/top_final_setup.tcl
+export PHASE_GDS ?= $(PROJECT_DIR)/build/dpd_phase/results/asap7/dpd_phase/base/6_final.gds
+export ADDITIONAL_GDS = $(PHASE_GDS)
