@@ -59,3 +59,33 @@ parasitics and ideal clocks.
      - not read from the report
      - not read from the report
      - 6,707 cells, 61.8%
+   * - ``phase-route-2``
+     - f189bbc
+     - ``dpd_phase``
+     - final (GDS)
+     - 13.2 (clk_f, SPEF)
+     - 0.0
+     - 6.5 (clk_f, FF)
+     - 0
+     - 0
+     - 48,349 cells, 61.8%
+   * - ``phase-signoff-1``
+     - 5d2ab0f
+     - ``dpd_phase``
+     - whole sign-off, both modes, after a third route with a slew margin
+     - 7.7 (sign-off, ``func`` SS)
+     - 0.0
+     - 7.7 (FF)
+     - 0
+     - 0
+     - 48,367 cells, 61.9%; SIGNOFF PASS
+   * - ``top-cts-2``
+     - d960936, before the clock layer setting
+     - ``thetford_dpd``
+     - final (GDS), on the synthesized netlist before the reset changes
+     - -266.8 (clk_f, SPEF)
+     - -7,483.8
+     - -127.2 (clk_q, FF)
+     - 0
+     - 0
+     - 187,083 core

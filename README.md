@@ -7,56 +7,74 @@ branches of 8 complex samples per clk_f cycle (1,105.92 MHz) to the DAC side.
 It is built in ASAP7 as eight hardened phase partitions (`dpd_phase`) and a
 top level (`thetford_dpd`) with eight `fakeram_256x64` SRAMs.
 
-![placed phase partition](runs/images/phase_place_1.png)
+![routed phase partition](runs/images/phase_route_3.png)
 
-The partition placed at full size (run `phase-place-1`); the placed top is in `runs/top-place-1.rst`.
+The routed partition of `phase-signoff-1`; the routed top is pictured in
+`runs/images/top_cts_2.png`.
 
 ## State
 
-The design is not signed off. Both levels are placed at full size at the
-real clock; the clock trees, routing and the whole sign-off run are open.
+The partition is signed off: `signoff run signoff/dpd_phase.toml` ran every
+group in both modes and ended SIGNOFF PASS (`phase-signoff-1`). The top is
+routed to GDS but misses setup and hold after routing, and its whole
+sign-off run has not been made. See "Open items" below.
+
+RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
+from a report, a review finding or a failing test. The top's die outline
+that the specification's 52% starting utilization yields at that RTL is
+357.48 x 536.22 um (191,687.9 um2). It comes from 97,383.8 um2 of standard
+cells, SRAMs and partition outlines at synthesis (eight outlines of
+129.683 x 87.218 um, eight SRAMs of 16.72 x 42.0 um and the top's cells),
+over a 1.5:1 core of 353.16 x 529.74 um (187,083.0 um2, 52.05% after the
+core is rounded to two rows), with margins of eight rows (2.16 um) at the
+sides and 3.24 um at the top and bottom.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| samples per branch per clk_f cycle | at least 8 | 8 | bench `+test=workload`, see below |
+| samples per branch per clk_f cycle | at least 8 | 8 | bench `+test=workload` |
 | latency, port to port at zero delay | at most 13 clk_f cycles | 12 | bench `+test=workload` |
-| partition clk_f setup at placement | about -45 ps or better | -1.4 ps | `phase-place-1` |
-| top clk_f setup at placement | about -45 ps or better | +1.3 ps (clk_q +0.1 ps) | `top-place-1` |
-| SLVT share of cells | at most 28% | 6.5% partition, 19.2% top, placed | `phase-place-1`, `top-place-1` |
-| partition utilization at start | 58% | 58.0% | `phase-place-1` |
-| top utilization at start | 52% | 52.06% | `top-place-1` |
-| static drop, partition | at most 1.0% | 0.65% at default activity, not the workload | `phase-place-1` |
-| skew per domain | at most 100 ps | not measured: no clock tree yet | |
-| insertion delay | 595 ps clk_f, 714 ps clk_h and clk_q | not measured | |
-| clk_f against divided clocks at crossings | within 60 ps | not measured | |
-| idle power against full load | at most 15% | not measured | |
-| static drop, top | at most 2.0% | not measured | |
+| partition setup and hold, both modes, SS and FF | met | +7.7 ps setup (clk_f, SS), +7.7 ps hold (FF) | `phase-signoff-1` |
+| top setup after routing | met | -266.8 ps (clk_f, SS), on the netlist before RTL freeze | `top-cts-2` |
+| top hold after routing | met | -127.2 ps (clk_q, FF) | `top-cts-2` |
+| SLVT share of cells | at most 28% | 9.8% partition (own check); 15.3% top and 10.1% chip, estimated at global route | `phase-signoff-1` database, `top-cts-2` |
+| partition utilization at start | 58% | 58.02% | `phase-place-1` |
+| top utilization at start | 52% | 52.05% | top floorplan at RTL freeze |
+| skew per domain | at most 100 ps | partition 25.1 ps clk_f; top after the tree 57 / 91 / 102 ps (clk_f / clk_h / clk_q), after routing 394 ps clk_q | own check on `phase-signoff-1`; `top-cts-2` |
+| insertion delay from the pin | 595 ps clk_f, 714 ps clk_h and clk_q | after the tree 569 / 622 / 600 ps; after routing 692 ps clk_f | `top-cts-2` |
+| clk_f against divided clocks at crossings | within 60 ps | 44 ps after the tree, about 96 ps at the partition pins after routing | `top-cts-2` |
+| idle power against full load, standard cells | at most 15% | 4.5% at SS, 1.1% at TT, partition only | own check on `phase-signoff-1` database |
+| static drop, partition | at most 1.0% | 0.19% at full load | `phase-signoff-1` |
+| static drop, top | at most 2.0% | not measured: top sign-off not run | |
+| scan shift through every chain | every bit returns after the chain length | partition: both chains (2,135 and 2,136 cells) | own check on `phase-signoff-1` database |
+| no control output unknown after reset | none | none in 654 checks over 600 clk_f cycles | own four-state check at bdda5cb |
+| coverage | 90% lines and branches | 100% and 100% | `make test` at d960936 |
 
-The bench figures come from `signoff run signoff/thetford_dpd.toml --only
-lock,design,bench` in `make test` on a clean checkout of commit 54b0a50
-(20 min 59 s with an empty home folder). That run also reproduced the
-partition's placed figures of `phase-place-1` exactly, passed the floorplan
-and scan check and both early runs, and passed coverage and mutants.
-Two survivors stay listed:
+The bench and coverage figures come from `make test` on a clean checkout of
+commit d960936 with an empty home folder, which also passed mutants (28 of
+30 killed), the partition's floorplan and scan check and both early runs.
+Four survivors are listed:
 
 | survivor | why no test catches it |
 |---|---|
 | scan bypass input of the clk_h mux inverted | matters only with `scan_mode` high, where the documents state nothing that a port shows at clk_h |
 | drain count 24 read as 25 | the gate stays open one cycle longer, which no port shows; the specification asks for at least 24 |
+| reset of `stage_valid` dropped in `u_phase6` and in `u_phase7` | at the specified minimum reset length the clk_f reset lasts at least 11 edges, the valid pipeline fills with zeros and the output valid is held low meanwhile, so no port shows the missing reset |
 
 ## Open items
 
-- The partition is routed with GDS (`phase-route-1`: setup +14.8 ps at
-  SS, one hold endpoint -0.7 ps at FF, clk_f skew 24.7 ps and clk_h and
-  clk_q within 7.4 ps of clk_f at the crossing flops), but its whole
-  sign-off run has not been made. On an earlier route the workload failed
-  on the final netlist at the bench's post-reset output check, not yet
-  diagnosed.
-- The top's first clock tree (`top-cts-1`) misses setup by 393 ps on clk_f
-  and insertion by about 400 ps, because the clock unit was placed mid-die.
-- Not started: the top's routing and GDS, whole sign-off runs at both
-  levels, the project's own scripts (flat timing, scan shift simulation,
-  four-state simulation, target reports), RTL freeze.
+- The top misses timing after routing (`top-cts-2`): the register trees in
+  the south came out 150 to 250 ps late once routed, and the `scan_out`
+  ports of the lower partitions, three partition `rst_f` inputs and the
+  take strobes miss their functional-mode budgets across about 450 um from
+  the north edge. The router now keeps clock wires on M4 to M7, the
+  layers the tree was padded for.
+- The top has not been routed from the frozen RTL, and its whole sign-off
+  run in both modes has not been made, so the top's misses are not yet in
+  `signoff/pending`.
+- Flat timing of the whole hierarchy, the top's scan shift and the top's
+  idle power need the top's final netlist and SPEF. The own scripts run and
+  judge the partition; their top variants fail with a missing-file message.
+- clk_q skew at the top is 102 ps after the tree, 2 ps over its limit.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
@@ -70,14 +88,16 @@ Two survivors stay listed:
 | `tb/` | self-checking testbench and SRAM model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and the project's Tcl hooks |
-| `signoff/` | sign-off configurations, locked limits, pending items |
-| `runs/` | run table, run records and layout pictures |
+| `checks/` | the project's own timing, target and simulation checks |
+| `signoff/` | sign-off configurations, locked limits, bump feed points, pending items |
+| `runs/` | run table, run records, sign-off record and layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its
-ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout and Python 3 with NumPy.
+ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator, Icarus Verilog,
+KLayout and Python 3 with NumPy.
 
 ## Commands
 
@@ -86,21 +106,27 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-test, `signoff run --only lock,design,bench` at
-both levels, the mutants check, the partition flow through placement with
-its floorplan and scan check, and `signoff run --early` at both levels.
+both levels, the mutants and coverage check, the partition flow through
+placement with its floorplan and scan check, and `signoff run --early` at
+both levels (the top's against views written from the placed partition).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make phase-place` | partition synthesis, floorplan, placement |
-| `make phase-check` | hold the placed partition to its floorplan and scan targets |
-| `make phase-abstract` | partition LEF and one Liberty view a corner |
-| `make top-synth top-floorplan top-place` | the top level to placement |
-| `make top-check-floorplan` | hold the placed top to its floorplan targets |
+| `make phase-views` | partition to GDS, final database, SPEF and one Liberty view a corner |
+| `make top-final` | top from synthesis to GDS, final database and SPEF, on the partition's views |
+| `make signoff-phase`, `make signoff-top` | the whole sign-off run of one level |
+| `make checks` | own timing, skew, insertion, window, SLVT and utilization reports (`CHECK_LEVEL=phase` or `top`) |
+| `make checks-sim` | own scan shift, four-state start-up and idle power checks |
+| `make checks-sim-demos` | the bad inputs that each own simulation check must catch |
+| `make power-sources` | write the top's bump feed points from its grid |
+| `make phase-check`, `make top-check-floorplan` | hold each placed level to its floorplan targets |
 | `make sim` | the bench under Verilator, outside sign-off |
 | `make model-snr` | the fixed-point path against double precision |
 | `make cases` | write the vectors again |
 
-`build/` is a work folder and is never committed. Each stage reruns only
-when the content of its inputs changes.
+The routed stages pin their thread counts (four for the partition's tree and
+route, six for the top), because a stage repeats exactly only at the count
+that made it. `build/` is a work folder and is never committed. Each stage
+reruns only when the content of its inputs changes.
