@@ -109,7 +109,8 @@ top_report = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_stage_report.tcl \
   RUN_LOG_NAME_STEM=$(1)_report STAGE_NAME=$(1) STAGE_DB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) $(5)
 
 TOP_CTS_INPUTS = $(call top_config_upto,global route) $(TOP_WORK)/place.hash \
-  $(wildcard $(TOP_SCRIPTS)/top_cts_*.tcl) $(TOP_SCRIPTS)/top_shift_hold.tcl $(TOP_SCRIPTS)/top_stage_report.tcl
+  $(wildcard $(TOP_SCRIPTS)/top_cts_*.tcl) $(TOP_SCRIPTS)/top_shift_hold.tcl $(TOP_SCRIPTS)/top_stage_report.tcl \
+  $(TOP_SCRIPTS)/remove_dead_ties.tcl
 TOP_ROUTE_INPUTS = $(call top_config_upto,final report) $(TOP_WORK)/cts.hash \
   $(wildcard $(TOP_SCRIPTS)/top_route_*.tcl)
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_WORK)/route.hash \

@@ -7,6 +7,9 @@ set ::pad_count 0
 # supply the builder's buffers
 global_connect
 
+# drop tie cells left without loads
+source $::env(PROJECT_SCRIPTS)/remove_dead_ties.tcl
+
 # read the constraints against the built trees
 set ::clock_tree_built 1
 source $::env(SOURCE_SDC_FILE)

@@ -484,6 +484,11 @@ foreach bterm [$::block getBTerms] {
     set root [build_register_root [$net getName]_$module $net $port_point $iterms]
     lappend ::clock_roots [list registers [$net getName]_$module $root]
   }
+
+  # Keep the builder off the port's net, which now feeds only the leads.
+  # Given that net, the builder takes no lead input for a sink and left one
+  # lead of clk_cfg unconnected, so the register port's gated flops had no clock.
+  lappend ::built_nets [$net getName]
 }
 
 # supply the new buffers
