@@ -89,3 +89,13 @@ parasitics and ideal clocks.
      - 0
      - 0
      - 187,083 core
+   * - ``top-route-1``
+     - d960936
+     - ``thetford_dpd``
+     - final (GDS) from the frozen RTL, and the whole sign-off run
+     - -318.9 (sign-off, ``func`` SS); ``scan_out`` -364.7
+     - -2,804.9 (clk_f, flow report)
+     - -98.5 (SS), -96.9 (FF)
+     - 0
+     - 0
+     - 191,688 die; SIGNOFF FAIL, misses in ``signoff/pending``

@@ -9,15 +9,19 @@ top level (`thetford_dpd`) with eight `fakeram_256x64` SRAMs.
 
 ![routed phase partition](runs/images/phase_route_3.png)
 
-The routed partition of `phase-signoff-1`; the routed top is pictured in
-`runs/images/top_cts_2.png`.
+The routed partition of `phase-signoff-1`; the routed top of `top-route-1`
+is pictured in `runs/images/top_route_1.png`.
 
 ## State
 
 The partition is signed off: `signoff run signoff/dpd_phase.toml` ran every
 group in both modes and ended SIGNOFF PASS (`phase-signoff-1`). The top is
-routed to GDS but misses setup and hold after routing, and its whole
-sign-off run has not been made. See "Open items" below.
+routed to GDS from the frozen RTL (`top-route-1`), and its whole sign-off
+run in both modes ended SIGNOFF FAIL, with 16 groups passed and every miss
+listed in `signoff/pending`. That run found a fault of the top's clock-tree
+script that left the register port's gated flops without a clock. The
+script is fixed at a2d9741, and the top has not been routed again since.
+See "Open items" below.
 
 RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
 from a report, a review finding or a failing test. The top's die outline
@@ -34,18 +38,19 @@ sides and 3.24 um at the top and bottom.
 | samples per branch per clk_f cycle | at least 8 | 8 | bench `+test=workload` |
 | latency, port to port at zero delay | at most 13 clk_f cycles | 12 | bench `+test=workload` |
 | partition setup and hold, both modes, SS and FF | met | +7.7 ps setup (clk_f, SS), +7.7 ps hold (FF) | `phase-signoff-1` |
-| top setup after routing | met | -266.8 ps (clk_f, SS), on the netlist before RTL freeze | `top-cts-2` |
-| top hold after routing | met | -127.2 ps (clk_q, FF) | `top-cts-2` |
-| SLVT share of cells | at most 28% | 9.8% partition (own check); 15.3% top and 10.1% chip, estimated at global route | `phase-signoff-1` database, `top-cts-2` |
+| top setup, sign-off | met | -318.9 ps (func, SS, 99 endpoints); `scan_out` outputs -364.7 ps | `top-route-1` |
+| top hold, sign-off | met | -98.5 ps (SS), -96.9 ps (FF) | `top-route-1` |
+| flat setup and hold, own check | met | setup -575.3 ps (func, SS); hold -98.5 ps (SS), -96.9 ps (FF), -114.8 ps (shift, FF) | `top-route-1` |
+| SLVT share of cells | at most 28% | 9.8% partition, 19.9% top, 10.2% chip | own check on `phase-signoff-1` and `top-route-1` |
 | partition utilization at start | 58% | 58.02% | `phase-place-1` |
-| top utilization at start | 52% | 52.05% | top floorplan at RTL freeze |
-| skew per domain | at most 100 ps | partition 25.1 ps clk_f; top after the tree 57 / 91 / 102 ps (clk_f / clk_h / clk_q), after routing 394 ps clk_q | own check on `phase-signoff-1`; `top-cts-2` |
-| insertion delay from the pin | 595 ps clk_f, 714 ps clk_h and clk_q | after the tree 569 / 622 / 600 ps; after routing 692 ps clk_f | `top-cts-2` |
-| clk_f against divided clocks at crossings | within 60 ps | 44 ps after the tree, about 96 ps at the partition pins after routing | `top-cts-2` |
+| top utilization at start | 52% | 52.05% | `top-route-1` |
+| skew per domain, flat | at most 100 ps | 726.4 / 374.3 / 586.2 ps (clk_f / clk_h / clk_q, SS); partition alone 25.1 ps clk_f | own check on `top-route-1`, `phase-signoff-1` |
+| insertion delay from the pin, flat | 595 ps clk_f, 714 ps clk_h and clk_q | 806.7 / 762.6 / 954.1 ps (SS) | own check on `top-route-1` |
+| clk_f against divided clocks at crossings | within 60 ps | within 60 ps inside every partition; 684.8 ps at the top's own clk_f to clk_h crossing | own check on `top-route-1` |
 | idle power against full load, standard cells | at most 15% | 4.5% at SS, 1.1% at TT, partition only | own check on `phase-signoff-1` database |
 | static drop, partition | at most 1.0% | 0.19% at full load | `phase-signoff-1` |
-| static drop, top | at most 2.0% | not measured: top sign-off not run | |
-| scan shift through every chain | every bit returns after the chain length | partition: both chains (2,135 and 2,136 cells) | own check on `phase-signoff-1` database |
+| static drop, top | at most 2.0% | not judged: the workload fails on the top's final netlist | `top-route-1` |
+| scan shift through every chain | every bit returns after the chain length | partition: both chains; top: chains 0 to 15 pass, chain 16 (the top's own) fails | own check on `phase-signoff-1`, `top-route-1` |
 | no control output unknown after reset | none | none in 654 checks over 600 clk_f cycles | own four-state check at bdda5cb |
 | coverage | 90% lines and branches | 100% and 100% | `make test` at d960936 |
 
@@ -62,19 +67,30 @@ Four survivors are listed:
 
 ## Open items
 
-- The top misses timing after routing (`top-cts-2`): the register trees in
-  the south came out 150 to 250 ps late once routed, and the `scan_out`
-  ports of the lower partitions, three partition `rst_f` inputs and the
-  take strobes miss their functional-mode budgets across about 450 um from
-  the north edge. The router now keeps clock wires on M4 to M7, the
-  layers the tree was padded for.
-- The top has not been routed from the frozen RTL, and its whole sign-off
-  run in both modes has not been made, so the top's misses are not yet in
-  `signoff/pending`.
-- Flat timing of the whole hierarchy, the top's scan shift and the top's
-  idle power need the top's final netlist and SPEF. The own scripts run and
-  judge the partition; their top variants fail with a missing-file message.
-- clk_q skew at the top is 102 ps after the tree, 2 ps over its limit.
+Every miss of the top's sign-off run and of the own checks stands in
+`signoff/pending` with its figure and reason. In short:
+
+- The register port's gated flops have no clock in `top-route-1`, because
+  the tree builder left one lead of clk_cfg unconnected. This alone fails
+  the gate-level bench on the final netlist (`cfg_ack` never rises), the
+  crossings, equivalence, constraint coverage, the power and drop groups,
+  and the own scan check of the top's chain 16. The script is fixed at
+  a2d9741, together with a dead tie cell that gave `scan_out[16]` a second
+  driver; the top must be routed again.
+- The top misses setup and hold after routing. The leads from the clock
+  unit to the register trees in the south came out about 1.7 times longer
+  than their 120 um steps, so those trees are 150 to 250 ps late, and the
+  `scan_out` ports of the lower partitions, the take and swap strobes and
+  three partition `rst_f` inputs miss their functional-mode budgets across
+  about 450 um from the north edge. Holding clock wires on M4 to M7 made no
+  difference. Flat setup (-575.3 ps) is 256 ps worse than the top's timing on
+  the partition views (-318.9 ps).
+- The skew and insertion targets are missed, partly because the clock
+  unit's own registers are clocked 300 ps early by design.
+- On the synthesized netlist the swap test's sweep found no LOAD at -12 to
+  -9 clk_f cycles from the swap edge from one random start. This is not yet
+  diagnosed.
+- The top's idle power needs a bench of its own.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
