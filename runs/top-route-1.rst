@@ -121,6 +121,16 @@ partition's passing run had been written outside ``build/signoff``, and
 ``record``, because the top has no recorded row. Each stands in
 ``signoff/pending`` with its figure.
 
+The synthesized netlist also failed one bench run, ``+test=swap`` from the
+random start ``seed1``, with ``no LOAD performed from -12 to -9 clk_f
+cycles after the swap edge``. Every LOAD of that run put the slot on its
+own set. The sweep had jumped from -7 to -13 clk_f cycles between two
+rounds, because one clk_f cycle more of burst delay moved the access by a
+clk_q cycle at that start's phase of clk_cfg. The bench now runs further
+passes of the sweep, each started 3 clk_f cycles later into clk_cfg, until
+every window is hit. That netlist then passes from ``seed1`` after 77
+rounds (``signoff run --only gatesim``), and the RTL run after 28.
+
 What was not checked
 --------------------
 
@@ -128,7 +138,3 @@ What was not checked
   the final netlist. The top's drop with the partitions' full-load power is
   therefore still unmeasured.
 - The top's idle power needs a bench of its own, which is not written.
-- Whether the gate-level failure of the synthesized netlist in
-  ``+test=swap`` (``no LOAD performed from -12 to -9 clk_f cycles after
-  the swap edge``) is a fault of the design or of that test's sweep was not
-  examined.

@@ -80,6 +80,22 @@
 
   bit load_offsets [64];
 
+  // LOAD windows around the swap edge
+  localparam int LOAD_WINDOW_FIRST = -12;
+  localparam int LOAD_WINDOW_LAST = 9;
+
+  function automatic bit load_windows_hit();
+    for (int first = LOAD_WINDOW_FIRST; first <= LOAD_WINDOW_LAST; first++) begin
+      bit seen_one;
+      seen_one = 0;
+      for (int offset = first; offset < first + 4; offset++)
+        seen_one |= load_offsets[offset + 32];
+      if (!seen_one)
+        return 0;
+    end
+    return 1;
+  endfunction
+
   task automatic test_swap();
     logic [31:0] seen;
     int base;
@@ -191,7 +207,11 @@
     end
     for (int offset = 0; offset < 64; offset++)
       load_offsets[offset] = 0;
-    for (int round = 0; round < 48; round++) begin
+    // Sweep the burst against the write, and start each later pass of 48
+    // rounds 3 clk_f cycles further into clk_cfg, until every window is hit.
+    // One clk_f cycle of burst delay can move the access by a whole clk_q
+    // cycle, so a single pass skipped a window from some start states.
+    for (int round = 0; round < 144 && !load_windows_hit(); round++) begin
       int first_set;
       int next_set;
       int access_edge;
@@ -202,12 +222,12 @@
       wait_load_idle();
       arm_swap(2'b11);
       wait_armed();
-      wait_cycles(4);
+      wait_cycles(4 + 3 * (round / 48));
       fire_at = NEVER;
       @(negedge clk_cfg);
       fork
         begin
-          wait_cycles(round);
+          wait_cycles(round % 48);
           send_burst(1, 1);
           while (fire_edge[0] < cycle)
             @(edge_done);
@@ -239,7 +259,7 @@
     end
 
     // every clk_q cycle from 12 clk_f cycles before the swap edge to 12 after
-    for (int first = -12; first <= 9; first++) begin
+    for (int first = LOAD_WINDOW_FIRST; first <= LOAD_WINDOW_LAST; first++) begin
       bit seen_one;
       seen_one = 0;
       for (int offset = first; offset < first + 4; offset++)

@@ -87,9 +87,6 @@ Every miss of the top's sign-off run and of the own checks stands in
   the partition views (-318.9 ps).
 - The skew and insertion targets are missed, partly because the clock
   unit's own registers are clocked 300 ps early by design.
-- On the synthesized netlist the swap test's sweep found no LOAD at -12 to
-  -9 clk_f cycles from the swap edge from one random start. This is not yet
-  diagnosed.
 - The top's idle power needs a bench of its own.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
