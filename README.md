@@ -52,11 +52,11 @@ sides and 3.24 um at the top and bottom.
 | static drop, top | at most 2.0% | not judged: the workload fails on the top's final netlist | `top-route-1` |
 | scan shift through every chain | every bit returns after the chain length | partition: both chains; top: chains 0 to 15 pass, chain 16 (the top's own) fails | own check on `phase-signoff-1`, `top-route-1` |
 | no control output unknown after reset | none | none in 654 checks over 600 clk_f cycles | own four-state check at bdda5cb |
-| coverage | 90% lines and branches | 100% and 100% | `make test` at d960936 |
+| coverage | 90% lines and branches | 100% and 100% | `make test` at 4802dc1 |
 
 The bench and coverage figures come from `make test` on a clean checkout of
-commit d960936 with an empty home folder, which also passed mutants (28 of
-30 killed), the partition's floorplan and scan check and both early runs.
+commit 4802dc1 with an empty home folder (18 min 38 s), which also passed
+mutants, the partition's floorplan and scan check and both early runs.
 Four survivors are listed:
 
 | survivor | why no test catches it |
