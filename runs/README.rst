@@ -99,3 +99,13 @@ parasitics and ideal clocks.
      - 0
      - 0
      - 191,688 die; SIGNOFF FAIL, misses in ``signoff/pending``
+   * - ``top-route-2``
+     - a2d9741
+     - ``thetford_dpd``
+     - final (GDS) and the whole sign-off run
+     - -329.6 (sign-off, ``func`` SS); ``scan_out`` -347.7
+     - -2,318.1 (clk_f, flow report)
+     - -96.0 (SS and FF)
+     - 0
+     - 0
+     - 191,688 die; drop 4.70%; misses in ``signoff/pending``

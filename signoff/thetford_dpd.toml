@@ -88,9 +88,9 @@ reason = "outside resets, asserted and released through a two-stage synchronizer
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "rst_cfg_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the resets act directly while the chains shift"
+reason = "scan_mode bypasses the reset synchronizers, so rst_n acts directly while the chains shift"
 
 # Register port handshake
 [[crossing]]
@@ -106,7 +106,8 @@ reason = "the acknowledge level, carried back to clk_cfg by a two-stage synchron
 
 [[crossing]]
 scheme = "other"
-from = ["cfg_rdata"]
+from = ["u_cfg.cfg_rdata"]
+to = ["cfg_rdata"]
 reason = "read data, loaded on clk_q at a read and held until the next one, so it is stable while cfg_ack is high"
 
 [[crossing]]

@@ -9,19 +9,18 @@ top level (`thetford_dpd`) with eight `fakeram_256x64` SRAMs.
 
 ![routed phase partition](runs/images/phase_route_3.png)
 
-The routed partition of `phase-signoff-1`; the routed top of `top-route-1`
-is pictured in `runs/images/top_route_1.png`.
+The routed partition of `phase-signoff-1`; the routed top of `top-route-2`
+is pictured in `runs/images/top_route_2.png`.
 
 ## State
 
 The partition is signed off: `signoff run signoff/dpd_phase.toml` ran every
 group in both modes and ended SIGNOFF PASS (`phase-signoff-1`). The top is
-routed to GDS from the frozen RTL (`top-route-1`), and its whole sign-off
-run in both modes ended SIGNOFF FAIL, with 16 groups passed and every miss
-listed in `signoff/pending`. That run found a fault of the top's clock-tree
-script that left the register port's gated flops without a clock. The
-script is fixed at a2d9741, and the top has not been routed again since.
-See "Open items" below.
+routed to GDS from the frozen RTL (`top-route-2`), and its whole sign-off
+run in both modes passed 16 groups, among them the bench on the final
+netlist, equivalence, crossings, DRC and LVS. It is not signed off: timing,
+slew, clock placement and the static drop miss, and every miss stands in
+`signoff/pending` with its figure. See "Open items" below.
 
 RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
 from a report, a review finding or a failing test. The top's die outline
@@ -38,19 +37,19 @@ sides and 3.24 um at the top and bottom.
 | samples per branch per clk_f cycle | at least 8 | 8 | bench `+test=workload` |
 | latency, port to port at zero delay | at most 13 clk_f cycles | 12 | bench `+test=workload` |
 | partition setup and hold, both modes, SS and FF | met | +7.7 ps setup (clk_f, SS), +7.7 ps hold (FF) | `phase-signoff-1` |
-| top setup, sign-off | met | -318.9 ps (func, SS, 99 endpoints); `scan_out` outputs -364.7 ps | `top-route-1` |
-| top hold, sign-off | met | -98.5 ps (SS), -96.9 ps (FF) | `top-route-1` |
-| flat setup and hold, own check | met | setup -575.3 ps (func, SS); hold -98.5 ps (SS), -96.9 ps (FF), -114.8 ps (shift, FF) | `top-route-1` |
-| SLVT share of cells | at most 28% | 9.8% partition, 19.9% top, 10.2% chip | own check on `phase-signoff-1` and `top-route-1` |
+| top setup, sign-off | met | -329.6 ps (func, SS, 73 endpoints); `scan_out` outputs -347.7 ps | `top-route-2` |
+| top hold, sign-off | met | -96.0 ps (SS and FF) | `top-route-2` |
+| flat setup and hold, own check | met | setup -574.6 ps (func, SS); hold -96.0 ps (SS and FF), -114.5 ps (shift, FF) | `top-route-2` |
+| SLVT share of cells | at most 28% | 9.8% partition, 19.7% top, 10.2% chip | own check on `phase-signoff-1` and `top-route-2` |
 | partition utilization at start | 58% | 58.02% | `phase-place-1` |
-| top utilization at start | 52% | 52.05% | `top-route-1` |
-| skew per domain, flat | at most 100 ps | 726.4 / 374.3 / 586.2 ps (clk_f / clk_h / clk_q, SS); partition alone 25.1 ps clk_f | own check on `top-route-1`, `phase-signoff-1` |
-| insertion delay from the pin, flat | 595 ps clk_f, 714 ps clk_h and clk_q | 806.7 / 762.6 / 954.1 ps (SS) | own check on `top-route-1` |
-| clk_f against divided clocks at crossings | within 60 ps | within 60 ps inside every partition; 684.8 ps at the top's own clk_f to clk_h crossing | own check on `top-route-1` |
+| top utilization at start | 52% | 52.05% | `top-route-2` |
+| skew per domain, flat | at most 100 ps | 726.2 / 374.2 / 586.3 ps (clk_f / clk_h / clk_q, SS); partition alone 25.1 ps clk_f | own check on `top-route-2`, `phase-signoff-1` |
+| insertion delay from the pin, flat | 595 ps clk_f, 714 ps clk_h and clk_q | 807.3 / 763.9 / 955.8 ps (SS) | own check on `top-route-2` |
+| clk_f against divided clocks at crossings | within 60 ps | within 60 ps inside every partition; 685.1 ps (clk_h) and 591.0 ps (clk_q) at the top's own crossings | own check on `top-route-2` |
 | idle power against full load, standard cells | at most 15% | 4.5% at SS, 1.1% at TT, partition only | own check on `phase-signoff-1` database |
 | static drop, partition | at most 1.0% | 0.19% at full load | `phase-signoff-1` |
-| static drop, top | at most 2.0% | not judged: the workload fails on the top's final netlist | `top-route-1` |
-| scan shift through every chain | every bit returns after the chain length | partition: both chains; top: chains 0 to 15 pass, chain 16 (the top's own) fails | own check on `phase-signoff-1`, `top-route-1` |
+| static drop, top | at most 2.0% | 4.70% VDD, 4.30% VSS, with each partition at 27.0 mW | `top-route-2` |
+| scan shift through every chain | every bit returns after the chain length | partition: both chains; top: all 17 chains | own check on `phase-signoff-1`, `top-route-2` |
 | no control output unknown after reset | none | none in 654 checks over 600 clk_f cycles | own four-state check at bdda5cb |
 | coverage | 90% lines and branches | 100% and 100% | `make test` at 4802dc1 |
 
@@ -70,23 +69,20 @@ Four survivors are listed:
 Every miss of the top's sign-off run and of the own checks stands in
 `signoff/pending` with its figure and reason. In short:
 
-- The register port's gated flops have no clock in `top-route-1`, because
-  the tree builder left one lead of clk_cfg unconnected. This alone fails
-  the gate-level bench on the final netlist (`cfg_ack` never rises), the
-  crossings, equivalence, constraint coverage, the power and drop groups,
-  and the own scan check of the top's chain 16. The script is fixed at
-  a2d9741, together with a dead tie cell that gave `scan_out[16]` a second
-  driver; the top must be routed again.
 - The top misses setup and hold after routing. The leads from the clock
   unit to the register trees in the south came out about 1.7 times longer
   than their 120 um steps, so those trees are 150 to 250 ps late, and the
   `scan_out` ports of the lower partitions, the take and swap strobes and
   three partition `rst_f` inputs miss their functional-mode budgets across
   about 450 um from the north edge. Holding clock wires on M4 to M7 made no
-  difference. Flat setup (-575.3 ps) is 256 ps worse than the top's timing on
-  the partition views (-318.9 ps).
-- The skew and insertion targets are missed, partly because the clock
-  unit's own registers are clocked 300 ps early by design.
+  difference. Flat setup (-574.6 ps) is 245 ps worse than the top's timing
+  on the partition views (-329.6 ps).
+- The top's static drop is 4.70% against 2%, once each partition draws its
+  27.0 mW through the top's mesh from bumps 50 um apart (review finding
+  R17). The mesh and bump plan must be sized for it.
+- The skew, insertion and crossing-window targets are missed at the top,
+  partly because the clock unit's own registers are clocked 300 ps early by
+  design. Slew on the long clock leads reaches 412 ps against 320 ps.
 - The top's idle power needs a bench of its own.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
