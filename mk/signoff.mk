@@ -18,7 +18,9 @@ TOP_BUMP_PITCH_UM ?= 50
 
 # run every group at each level, in both modes
 # $(1) level, $(2) threads if not SIGNOFF_RUN_CORES
-signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(or $(2),$(SIGNOFF_RUN_CORES)) --out $(SIGNOFF_OUT)/$(1)
+# SIGNOFF_RUN_FLAGS=--release applies the release bars in the same run
+SIGNOFF_RUN_FLAGS ?=
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(or $(2),$(SIGNOFF_RUN_CORES)) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1)
 
 signoff-phase:
 	$(call signoff_level,dpd_phase)

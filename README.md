@@ -158,7 +158,7 @@ Other targets:
 | `make phase-views` | partition to GDS, final database, SPEF and one Liberty view a corner |
 | `make top-final` | top from synthesis to GDS, with the routed repair stage (`make top-eco`), final database and SPEF, on the partition's views |
 | `make signoff-phase`, `make signoff-top` | the whole sign-off run of one level |
-| `make signoff` | the partition built, then its sign-off run and own checks beside the top's build, then the top's sign-off run beside its own checks, with one verdict a line and a summary, logged in `build/signoff_run/`; about six hours from an empty build folder (estimated from the stage times of `top-route-9`, not yet run whole) |
+| `make signoff` | the partition built, then its sign-off run and own checks beside the top's build, then the top's sign-off run beside its own checks, with one verdict a line and a summary, logged in `build/signoff_run/`; `SIGNOFF_RUN_FLAGS=--release` runs both levels' `signoff run` under the release bars; about six hours from an empty build folder (estimated from the stage times of `top-route-9`, not yet run whole) |
 | `make checks` | own timing, skew, insertion, window, SLVT and utilization reports (`CHECK_LEVEL=phase` or `top`) |
 | `make checks-sim` | own scan shift, four-state start-up and idle power checks |
 | `make checks-sim-demos` | the bad inputs that each own simulation check must catch |
