@@ -22,8 +22,10 @@ synchronized handshake qualifies.
 This report lists every crossing at both levels, what sign-off found and
 what the own window check measured. Both levels are signed off. The top's
 figures come from ``top-route-9``, except the clock arrivals at the
-partition pins, which come from ``top-route-7``. The partition's figures
-come from ``phase-signoff-2``. Each table names its run.
+partition pins, which come from ``top-route-9``'s final clock report. The
+partition's figures come from ``phase-signoff-3``, and the release run
+``release-1.0`` gave the partition's figures again. Each table names its
+run.
 
 Crossings inside the partition
 ------------------------------
@@ -213,7 +215,7 @@ are left to timing.
    four clock gate enables          34
    ===============================  ========================
 
-.. table:: Crossing search in the partition, sign-off on ``phase-signoff-2``
+.. table:: Crossing search in the partition, sign-off on ``phase-signoff-3`` and again in ``release-1.0``
 
    ===============================  ==========  ==================================================
    item                             result      note
@@ -269,15 +271,15 @@ share inside the partition. Flat at the top it holds each instance and the
 top's own crossings to 60 ps. You run it with ``make checks``
 (``CHECK_LEVEL=phase`` or ``top``).
 
-.. table:: Window inside the partition, own check on ``phase-signoff-2``
+.. table:: Window inside the partition, own check on ``phase-signoff-3`` and again in ``release-1.0``
 
    ==========  ================  ==========  ==========  ==========  ======
    clock       flops             SS          FF          limit       result
    ==========  ================  ==========  ==========  ==========  ======
-   clk_h       49 launching,     13.4 ps     7.9 ps      30 ps       pass
+   clk_h       49 launching,     20.3 ps     11.8 ps     30 ps       pass
                26 capturing
-   clk_q       256 launching,    23.7 ps     18.3 ps     30 ps       pass
-               257 capturing
+   clk_q       256 launching,    18.4 ps     18.2 ps     30 ps       pass
+               256 capturing
    ==========  ================  ==========  ==========  ==========  ======
 
 .. table:: Window by partition instance and for the top, flat, own check on ``top-route-9``

@@ -246,8 +246,8 @@ covering test is kept in the README's table of open items.
      - medium
      - The partition's own window check holds the partition's crossing
        flops to 30 ps.
-     - own window check at the partition level, ``phase-signoff-2``
-       (13.4 ps and 23.7 ps)
+     - own window check at the partition level, ``phase-signoff-3`` and
+       again in ``release-1.0`` (20.3 ps and 18.4 ps at SS)
    * - R21
      - ``sync`` is asynchronous, so a rise inside one chain's first-stage
        setup window makes that chain count ``S`` one clk_f edge later than

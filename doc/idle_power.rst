@@ -15,7 +15,8 @@ running, and limits it to 15% of the power at full load, both taken from
 the workload run of the testbench. The own idle-power check measures it on
 the routed netlist of each level. This report gives its figures at both
 levels. Both levels are signed off. The top's figures come from ``top-route-9``
-and the partition's from ``phase-signoff-2``. Each table names its run.
+and the partition's from ``phase-signoff-3``, whose figures the
+release run ``release-1.0`` gave again. Each table names its run.
 
 What runs in idle
 -----------------
@@ -115,28 +116,28 @@ top.
 Results
 -------
 
-.. table:: Partition, own idle-power check on ``phase-signoff-2``
+.. table:: Partition, own idle-power check on ``phase-signoff-3`` (the same figures again in ``release-1.0``)
 
    ======  ==========  ==========  ======  ======  ====================  ======
    corner  full load   idle        ratio   limit   pins with activity    result
    ======  ==========  ==========  ======  ======  ====================  ======
-   TT      26.9 mW     0.306 mW    1.1%    15%     179,440 (100%)        pass
-   SS      22.5 mW     1.01 mW     4.5%    15%     179,440 (100%)        pass
+   TT      27.9 mW     0.361 mW    1.3%    15%     186,199 (100%)        pass
+   SS      23.6 mW     1.33 mW     5.6%    15%     186,199 (100%)        pass
    ======  ==========  ==========  ======  ======  ====================  ======
 
-.. table:: Partition by kind of power, own idle-power check on ``phase-signoff-2``
+.. table:: Partition by kind of power, own idle-power check on ``phase-signoff-3`` (the same figures again in ``release-1.0``)
 
    ==============  ==========  ==========  ==========  ==========
    kind            TT load     TT idle     SS load     SS idle
    ==============  ==========  ==========  ==========  ==========
-   internal        16.3 mW     0.0995 mW   13.8 mW     0.0860 mW
-   switching       10.5 mW     0.0845 mW   8.07 mW     0.0651 mW
-   leakage         0.0847 mW   0.122 mW    0.597 mW    0.861 mW
-   sequential      8.00 mW     0.0549 mW   6.62 mW     0.142 mW
-   combinational   18.9 mW     0.251 mW    15.9 mW     0.870 mW
+   internal        17.1 mW     0.103 mW    14.6 mW     0.0886 mW
+   switching       10.7 mW     0.0858 mW   8.25 mW     0.0661 mW
+   leakage         0.117 mW    0.173 mW    0.793 mW    1.18 mW
+   sequential      8.03 mW     0.0552 mW   6.64 mW     0.143 mW
+   combinational   19.9 mW     0.306 mW    17.0 mW     1.19 mW
    ==============  ==========  ==========  ==========  ==========
 
-The partition's report has three digits. In idle at SS leakage is 85.1% of
+The partition's report has three digits. In idle at SS leakage is 88.7% of
 what the partition draws.
 
 .. table:: Top, standard cells, own idle-power check on ``top-route-9``

@@ -61,7 +61,7 @@ top's cells), over a 1.5:1 core of 353.16 x 529.74 um (187,083.0 um2,
 | top hold, sign-off | met | +17.7 ps (func, FF), +14.1 ps (shift, FF) | `top-route-9` |
 | flat setup and hold, own check | met | setup -19.8 ps (func, SS); hold -32.5 ps (func, FF), -20.8 ps (shift, SS), -48.7 ps (shift, FF); 11 budget groups missed | own check on `top-route-9` |
 | SLVT share of cells | at most 28% | 13.5% partition, 15.6% top, 13.6% chip | own check on `top-route-9` |
-| partition utilization at start | 58% | 58.02% | `phase-signoff-2` |
+| partition utilization at start | 58% | 58.02% | `phase-signoff-3`, `release-1.0` |
 | top utilization at start | 52% | 52.05% | `top-route-9` |
 | skew per domain, flat | at most 100 ps | 70.7 / 63.4 / 113.4 ps (clk_f / clk_h / clk_q, SS), divider flops left out; partition alone 23.8 ps | own check on `top-route-9`, `phase-signoff-3` |
 | insertion delay from the pin, flat | 595 ps clk_f, 714 ps clk_h and clk_q | 675.6 / 687.7 / 723.1 ps (SS) | own check on `top-route-9` |
@@ -114,8 +114,13 @@ every scan endpoint, planned with the own checks' gate views) and slew
   platform's clock gate views.
 - The hand-off was run on `top-route-9` and `phase-signoff-3` (run record
   *handoff-1*, section handoff-3). The top's pins stand interleaved along the edges.
-- Release 1.0 has not been run: `make signoff` and `make handoff` from a
-  clean checkout and `signoff run --release` at each level.
+- Release 1.0 is not yet recorded. Its run (`make signoff
+  SIGNOFF_RUN_FLAGS=--release` from a clean checkout of commit d054c9e,
+  then `make handoff`) had, at this commit, built the partition again with
+  the same final netlist and parasitics as `phase-signoff-3`; the
+  partition's `signoff run --release` ended SIGNOFF PASS (28 groups) with
+  every figure equal to that run's except the RTL simulation time, and its
+  own checks passed with the same figures. The top was still being built.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
