@@ -120,7 +120,9 @@ every scan endpoint, planned with the own checks' gate views) and slew
   the same final netlist and parasitics as `phase-signoff-3`; the
   partition's `signoff run --release` ended SIGNOFF PASS (28 groups) with
   every figure equal to that run's except the RTL simulation time, and its
-  own checks passed with the same figures. The top was still being built.
+  own checks passed with the same figures. The top's detailed route gave
+  the wire length (585,692 um), vias (240,339) and router iterations of
+  `top-route-8`'s; its routed repair was still running.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
