@@ -337,26 +337,29 @@ ends no window.
 
 The partition windows follow the clock arrivals at each instance's pins.
 The flow's final clock report gives the top's part of each arrival, to the
-partition pin, at SS. The table below is still that of ``top-route-7``.
+partition pin, at SS.
 
-.. table:: Partition clock pins at SS, top's part, flow's final clock report of ``top-route-7``
+.. table:: Partition clock pins at SS, top's part, flow's final clock report of ``top-route-9`` (the same report again in ``release-1.0``)
 
    ============  ========  ========  ========  =================  =================
    instance      clk_f     clk_h     clk_q     clk_h less clk_f   clk_q less clk_f
    ============  ========  ========  ========  =================  =================
-   ``u_phase0``  472.6     412.6     382.1     -60.0              -90.5
-   ``u_phase1``  474.3     420.4     390.2     -53.9              -84.1
-   ``u_phase2``  467.6     399.3     387.9     -68.3              -79.7
-   ``u_phase3``  486.8     407.7     402.8     -79.1              -84.0
-   ``u_phase4``  482.8     404.6     409.6     -78.2              -73.2
-   ``u_phase5``  470.6     412.0     403.1     -58.6              -67.5
-   ``u_phase6``  485.7     417.6     397.9     -68.1              -87.8
-   ``u_phase7``  475.4     418.8     393.1     -56.6              -82.3
-   spread        19.2      21.0      27.5
+   ``u_phase0``  464.4     411.1     426.4     -53.3              -38.0
+   ``u_phase1``  448.6     415.6     432.2     -33.0              -16.4
+   ``u_phase2``  472.7     421.1     422.2     -51.6              -50.5
+   ``u_phase3``  465.3     412.4     449.8     -52.9              -15.5
+   ``u_phase4``  446.6     409.4     429.0     -37.2              -17.6
+   ``u_phase5``  465.2     402.5     434.7     -62.7              -30.5
+   ``u_phase6``  463.5     429.2     439.5     -34.3              -24.0
+   ``u_phase7``  464.4     418.7     430.6     -45.7              -33.8
+   spread        26.1      26.7      27.7
    ============  ========  ========  ========  =================  =================
 
-Figures are in ps. In ``top-route-7`` the divided clocks reach every
-instance's pins ahead of clk_f. Note that the flow's sessions read both
+Figures are in ps. In ``top-route-9`` the divided clocks reach every
+instance's pins ahead of clk_f, clk_h by 33.0 to 62.7 ps and clk_q by 15.5
+to 50.5 ps. The three instances whose SS clk_q window misses
+(``u_phase1``, ``u_phase3`` and ``u_phase4``) are the three with clk_q
+least ahead (15.5 to 17.6 ps). Note that the flow's sessions read both
 corners and so give the divided clocks the early source latency of the fast
 corner. The trace of ``top-route-8`` ("Clock insertion, skew and windows")
 finds that the flow's clock reports read clk_h and clk_q 24 to 26 ps off
@@ -385,8 +388,9 @@ Open items
   buffer's crossings. Those paths are judged by sign-off's timing alone.
 - Sign-off did not search the shift mode for crossings.
 - The specification shares the 60 ps window as 30 ps at the partition
-  clock pins and 30 ps inside each partition. In ``top-route-7`` the flow's
-  report put clk_q at the partition pins 67.5 to 90.5 ps ahead of clk_f, so
-  the share at the pins was not met there. In ``top-route-9`` the window
-  itself misses in three instances, and this report gives no pin arrivals
-  for it.
+  clock pins and 30 ps inside each partition. In ``top-route-9`` the
+  flow's report puts clk_q 15.5 to 50.5 ps and clk_h 33.0 to 62.7 ps ahead
+  of clk_f at the partition pins, so the share at the pins is not met in
+  four instances for clk_q and in all eight for clk_h, and the clk_q
+  window itself misses in three of the other four. The report's divided-clock figures carry
+  the fast corner's source latency (24 to 26 ps, see above).

@@ -17,7 +17,10 @@ in both modes. The own checks on the top still miss flat timing, clk_q
 skew, clk_f and clk_q insertion, three partitions' clk_q crossing windows
 and idle power, which are listed under `Known misses`_. The figures below
 come from ``top-route-9`` and ``phase-signoff-3`` unless a table names
-another run.
+another run. Release 1.0 (commit d054c9e, run record *release-1.0*) built
+both levels again from a clean checkout to the same final netlists, and
+both ended ``SIGNOFF PASS`` under the release bars; the hand-off views of
+the release come from that run (*Thetford-DPD release notes*).
 
 Block outline
 -------------

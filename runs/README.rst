@@ -259,3 +259,13 @@ parasitics and ideal clocks.
      - -
      - -
      - 23 files with manifest
+   * - ``release-1.0``
+     - d054c9e, clean checkout, empty build folder
+     - both
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` (both levels to GDS, sign-off under the release bars, own checks) and ``make handoff``
+     - 15.5 partition, 15.3 top (sign-off, func SS)
+     - 0.0
+     - 6.90 partition (FF), 14.1 top (shift, FF)
+     - 0
+     - 0; sign-off DRC passes at both levels
+     - 191,688 die; SIGNOFF PASS at both levels under the release bars; ``make signoff`` failed on the own top checks; final netlists equal to ``phase-signoff-3`` and ``top-route-9``; own-check misses as there

@@ -16,30 +16,35 @@ in `runs/images/top_route_7_clk_f.png`.
 
 ## State
 
-Both levels are signed off by `signoff`. `phase-signoff-3` (partition files
-of commit d512466, views script of 357f1b2) ended SIGNOFF PASS in both
-modes, and every own check on the partition passes. `top-route-9` (flow of
-commit 7da76ab: the routed database of `top-route-8`, repaired on the routed
-database with shift-mode hold and slew cells and routed incrementally) ended
-SIGNOFF PASS in both modes: 29 groups pass, with setup, hold and slew met at
-every corner.
+Release 1.0 is commit d054c9e (*Thetford-DPD release notes*; run record
+`release-1.0`). One `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
+checkout of that commit, with an empty build folder, rebuilt both levels
+to GDS in 5 h 36 min and ran each level's `signoff run --release` and
+every own check, 6 h 35 min in all: the partition ended SIGNOFF PASS (28
+groups) and the top SIGNOFF PASS (30 groups), so both levels are signed
+off under the release bars. `make handoff`, run beside the top's sign-off
+once its final stage had ended, wrote the hand-off views of both levels
+from that build. `make signoff` itself exited non-zero, because the own top checks
+miss targets (below).
 
-The own checks on `top-route-9` pass clk_f and clk_h skew, clk_h
-insertion, the top's own crossing windows, scan shift through all 17
-chains, SLVT and utilization. They miss flat timing, clk_q skew, clk_f and
-clk_q insertion, three partition instances' clk_q windows and idle power
-(figures below). Each miss stands in `signoff/pending` with the cause that
-the record *top-route-8 traced* found, and these targets of the requirements are
-not met.
+The release run repeated the closure runs exactly: the partition's final
+netlist and parasitics are those of `phase-signoff-3` (partition files of
+commit d512466, views script of 357f1b2), and the top's are those of
+`top-route-9` (flow of commit 7da76ab on the routed database of
+`top-route-8`), so every figure of those runs stands for the release.
 
-The figures below come from `top-route-9` and its sign-off and own-check
-runs, unless a row names another run. The bench, coverage and mutant
-figures come from `.ci/run` on a clean checkout of commit aefd356 with an
-empty home folder; `.ci/run` passed again on clean checkouts of 7da76ab
-(1,298 s) and 3daeb0c (1,167 s). `signoff run --release` on the working
-build folders of `phase-signoff-3` and `top-route-9`, as a preview and not
-the release run, ended SIGNOFF PASS at both levels (partition 28 groups,
-top 30).
+The own checks pass at the partition, and at the top they pass clk_f and
+clk_h skew, clk_h insertion, the top's own crossing windows, scan shift
+through all 17 chains, SLVT and utilization. They miss flat timing, clk_q
+skew, clk_f and clk_q insertion, three partition instances' clk_q windows
+and idle power (figures below). Each miss stands in `signoff/pending` with
+the cause that the record *top-route-8 traced* found, and these targets of
+the requirements are not met.
+
+The figures below come from `release-1.0` and its sign-off and own-check
+runs, unless a row names another run. `.ci/run` passed on clean checkouts
+of 7da76ab (1,298 s), 3daeb0c (1,167 s) and d054c9e (1,806 s, beside the
+release run).
 
 RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
 from a report, a review finding or a failing test; the one since is the
@@ -56,29 +61,29 @@ top's cells), over a 1.5:1 core of 353.16 x 529.74 um (187,083.0 um2,
 |---|---|---|---|
 | samples per branch per clk_f cycle | at least 8 | 8 | bench `+test=workload` |
 | latency, port to port at zero delay | at most 13 clk_f cycles | 12 | bench `+test=workload` |
-| partition setup and hold, both modes, SS and FF | met | +15.5 ps setup (func, SS), +6.90 ps hold (FF) | `phase-signoff-3` |
-| top setup, sign-off | met | +15.3 ps (func, SS) | `top-route-9` |
-| top hold, sign-off | met | +17.7 ps (func, FF), +14.1 ps (shift, FF) | `top-route-9` |
-| flat setup and hold, own check | met | setup -19.8 ps (func, SS); hold -32.5 ps (func, FF), -20.8 ps (shift, SS), -48.7 ps (shift, FF); 11 budget groups missed | own check on `top-route-9` |
-| SLVT share of cells | at most 28% | 13.5% partition, 15.6% top, 13.6% chip | own check on `top-route-9` |
-| partition utilization at start | 58% | 58.02% | `phase-signoff-3`, `release-1.0` |
-| top utilization at start | 52% | 52.05% | `top-route-9` |
-| skew per domain, flat | at most 100 ps | 70.7 / 63.4 / 113.4 ps (clk_f / clk_h / clk_q, SS), divider flops left out; partition alone 23.8 ps | own check on `top-route-9`, `phase-signoff-3` |
-| insertion delay from the pin, flat | 595 ps clk_f, 714 ps clk_h and clk_q | 675.6 / 687.7 / 723.1 ps (SS) | own check on `top-route-9` |
-| clk_f against divided clocks at crossings | within 60 ps | the top's own 40.6 ps (clk_h) and 44.1 ps (clk_q) at SS; clk_q windows of u_phase1, u_phase3, u_phase4 67.3, 68.0, 65.9 ps at SS, all others within 60 ps | own check on `top-route-9` |
-| idle power against full load, standard cells | at most 15% | partition 5.6% at SS (1.3% TT); top 15.4% at SS (11.1% TT) | own check on `phase-signoff-3`, `top-route-9` |
-| static drop, partition | at most 1.0% | 0.21% at full load | `phase-signoff-3` |
-| static drop, top | at most 2.0% | 1.35% (9.48 mV), with each partition at 27.9 mW | `top-route-9` |
-| scan shift through every chain | every bit returns after the chain length | partition: both chains; top: all 17 chains | own check on `phase-signoff-3`, `top-route-9` |
-| no control output unknown after reset | none | none in 654 checks over 600 clk_f cycles | own four-state check on the RTL of cc4b067 |
-| coverage | 90% lines and branches | 100% and 100% | `.ci/run` on a clean checkout of aefd356 |
+| partition setup and hold, both modes, SS and FF | met | +15.5 ps setup (func, SS), +6.90 ps hold (FF) | `release-1.0` (as `phase-signoff-3`) |
+| top setup, sign-off | met | +15.3 ps (func, SS) | `release-1.0` (as `top-route-9`) |
+| top hold, sign-off | met | +17.7 ps (func, FF), +14.1 ps (shift, FF) | `release-1.0` (as `top-route-9`) |
+| flat setup and hold, own check | met | setup -19.8 ps (func, SS); hold -32.5 ps (func, FF), -20.8 ps (shift, SS), -48.7 ps (shift, FF); 11 budget groups missed | own check on `release-1.0` (as `top-route-9`) |
+| SLVT share of cells | at most 28% | 13.5% partition, 15.6% top, 13.6% chip | own check on `release-1.0` (as `top-route-9`) |
+| partition utilization at start | 58% | 58.02% | `release-1.0` (as `phase-signoff-3`) |
+| top utilization at start | 52% | 52.05% | `release-1.0` (as `top-route-9`) |
+| skew per domain, flat | at most 100 ps | 70.7 / 63.4 / 113.4 ps (clk_f / clk_h / clk_q, SS), divider flops left out; partition alone 23.8 ps | own check on `release-1.0` (as `top-route-9`, `phase-signoff-3`) |
+| insertion delay from the pin, flat | 595 ps clk_f, 714 ps clk_h and clk_q | 675.6 / 687.7 / 723.1 ps (SS) | own check on `release-1.0` (as `top-route-9`) |
+| clk_f against divided clocks at crossings | within 60 ps | the top's own 40.6 ps (clk_h) and 44.1 ps (clk_q) at SS; clk_q windows of u_phase1, u_phase3, u_phase4 67.3, 68.0, 65.9 ps at SS, all others within 60 ps | own check on `release-1.0` (as `top-route-9`) |
+| idle power against full load, standard cells | at most 15% | partition 5.6% at SS (1.3% TT); top 15.4% at SS (11.1% TT) | own check on `release-1.0` (as `phase-signoff-3`, `top-route-9`) |
+| static drop, partition | at most 1.0% | 0.21% at full load | `release-1.0` (as `phase-signoff-3`) |
+| static drop, top | at most 2.0% | 1.35% (9.48 mV), with each partition at 27.9 mW | `release-1.0` (as `top-route-9`) |
+| scan shift through every chain | every bit returns after the chain length | partition: both chains; top: all 17 chains | own check on `release-1.0` (as `phase-signoff-3`, `top-route-9`) |
+| no control output unknown after reset | none | none in 654 checks over 600 clk_f cycles | own four-state check on the RTL, `release-1.0` |
+| coverage | 90% lines and branches | 100% and 100% | sign-off runs of `release-1.0`, both levels |
 
-The top bench passed 16 of 16 runs on the final netlist of `top-route-9`
-in its sign-off run, the reset runs at the minimum reset length among them.
+The top bench passed 16 of 16 runs on the final netlist in the sign-off
+run of `release-1.0` (as in `top-route-9`), the reset runs at the minimum reset length among them.
 Three survivors are listed. The two shift-mode survivors of earlier runs
 are caught by `+test=reset`, which now checks capture and an armed swap in
-shift mode (sign-off's bench, mutants and coverage groups at commit 2a10074:
-16 of 16 bench runs, 29 of 30 mutants caught, 18 of 20 in control).
+shift mode (the top's sign-off run of `release-1.0`: 16 of 16 bench runs,
+29 of 30 mutants caught, 18 of 20 in control, as at commit 2a10074).
 
 | survivor | why no test catches it |
 |---|---|
@@ -112,17 +117,14 @@ every scan endpoint, planned with the own checks' gate views) and slew
   `ctl_take` strobes toggle while the partitions' clock is gated.
 - The flow's tree-stage shift repair and stage reports still read the
   platform's clock gate views.
-- The hand-off was run on `top-route-9` and `phase-signoff-3` (run record
-  *handoff-1*, section handoff-3). The top's pins stand interleaved along the edges.
-- Release 1.0 is not yet recorded. Its run (`make signoff
-  SIGNOFF_RUN_FLAGS=--release` from a clean checkout of commit d054c9e,
-  then `make handoff`) had, at this commit, built the partition again with
-  the same final netlist and parasitics as `phase-signoff-3`; the
-  partition's `signoff run --release` ended SIGNOFF PASS (28 groups) with
-  every figure equal to that run's except the RTL simulation time, and its
-  own checks passed with the same figures. The top's detailed route gave
-  the wire length (585,692 um), vias (240,339) and router iterations of
-  `top-route-8`'s; its routed repair was still running.
+- The hand-off of the release (run record *release-1.0*) marks every file
+  of its manifest `dirty`, because the target rewrites `doc/pins.rst`
+  before it writes the manifest. The top's pins stand interleaved along
+  the edges.
+- A partition build with a 110 ps hold margin on the clk_h to clk_f
+  transfer (the fix that the trace of `top-route-8` proposes) was started
+  beside the release run and stopped at its detailed route, unmeasured,
+  because two detailed routes side by side slowed each other by 1.7 times.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
@@ -165,7 +167,7 @@ Other targets:
 | `make phase-views` | partition to GDS, final database, SPEF and one Liberty view a corner |
 | `make top-final` | top from synthesis to GDS, with the routed repair stage (`make top-eco`), final database and SPEF, on the partition's views |
 | `make signoff-phase`, `make signoff-top` | the whole sign-off run of one level |
-| `make signoff` | the partition built, then its sign-off run and own checks beside the top's build, then the top's sign-off run beside its own checks, with one verdict a line and a summary, logged in `build/signoff_run/`; `SIGNOFF_RUN_FLAGS=--release` runs both levels' `signoff run` under the release bars; about six hours from an empty build folder (estimated from the stage times of `top-route-9`, not yet run whole) |
+| `make signoff` | the partition built, then its sign-off run and own checks beside the top's build, then the top's sign-off run beside its own checks, with one verdict a line and a summary, logged in `build/signoff_run/`; `SIGNOFF_RUN_FLAGS=--release` runs both levels' `signoff run` under the release bars; 6 h 35 min from an empty build folder in `release-1.0` |
 | `make checks` | own timing, skew, insertion, window, SLVT and utilization reports (`CHECK_LEVEL=phase` or `top`) |
 | `make checks-sim` | own scan shift, four-state start-up and idle power checks |
 | `make checks-sim-demos` | the bad inputs that each own simulation check must catch |
