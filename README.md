@@ -9,7 +9,8 @@ top level (`thetford_dpd`) with eight `fakeram_256x64` SRAMs.
 
 ![routed top](runs/images/top_route_9.png)
 
-The routed top of `top-route-9`, with its eight partitions in two columns;
+The routed top of `release-1.0`, the same picture byte for byte as that of
+`top-route-9`, with its eight partitions in two columns;
 the routed partition of `phase-signoff-3` is pictured in
 `runs/images/phase_signoff_3.png`, and the top's clk_f tree of `top-route-7`
 in `runs/images/top_route_7_clk_f.png`.
@@ -24,8 +25,8 @@ every own check, 6 h 35 min in all: the partition ended SIGNOFF PASS (28
 groups) and the top SIGNOFF PASS (30 groups), so both levels are signed
 off under the release bars. `make handoff`, run beside the top's sign-off
 once its final stage had ended, wrote the hand-off views of both levels
-from that build. `make signoff` itself exited non-zero, because the own top checks
-miss targets (below).
+from that build. `make signoff` itself exited non-zero, because the own
+top checks miss targets (below).
 
 The release run repeated the closure runs exactly: the partition's final
 netlist and parasitics are those of `phase-signoff-3` (partition files of
@@ -131,7 +132,7 @@ every scan endpoint, planned with the own checks' gate views) and slew
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review table, integration guide, pin order and port budgets (generated), crossing report, idle-power report |
+| `doc/` | specification, interface, design review table, integration guide, pin order and port budgets (generated), crossing report, idle-power report, release notes |
 | `rtl/` | Verilog, one module per file |
 | `model/` | bit-exact reference model, SNR run, vector writer |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
