@@ -44,8 +44,8 @@ the requirements are not met.
 
 The figures below come from `release-1.0` and its sign-off and own-check
 runs, unless a row names another run. `.ci/run` passed on clean checkouts
-of 7da76ab (1,298 s), 3daeb0c (1,167 s) and d054c9e (1,806 s, beside the
-release run).
+of 7da76ab (1,298 s), 3daeb0c (1,167 s), d054c9e (1,806 s, beside the
+release run) and 0dccb8c (1,216 s, the release records).
 
 RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
 from a report, a review finding or a failing test; the one since is the
