@@ -35,22 +35,23 @@ set_input_delay {*}$half -min 0 [get_ports {in_data* in_valid}]
 set_input_delay {*}$half -max 1470 [get_ports {in_data* in_valid}]
 
 # Ring
-set_input_delay {*}$fast -min 10 [get_ports ring_in_*]
+set_input_delay {*}$fast -min -10 [get_ports ring_in_*]
 set_input_delay {*}$fast -max 180 [get_ports ring_in_*]
 set_output_delay {*}$fast -min -40 [get_ports ring_out_*]
 set_output_delay {*}$fast -max 650 [get_ports ring_out_*]
 
 # Branch outputs
 set_output_delay {*}$fast -min -35 [get_ports out_*]
-set_output_delay {*}$fast -max 665 [get_ports out_*]
+set_output_delay {*}$fast -max 710 [get_ports out_*]
 
 # Coefficients
-set_input_delay {*}$quarter -min 50 [get_ports coef_*]
+set_input_delay {*}$quarter -min 40 [get_ports coef_*]
 set_input_delay {*}$quarter -max 1800 [get_ports coef_*]
 
 # Control and resets
-set_input_delay {*}$fast -min 40 [get_ports {ctl_* rst_f}]
-set_input_delay {*}$fast -max 400 [get_ports ctl_take*]
+set_input_delay {*}$fast -min 40 [get_ports {ctl_take* rst_f}]
+set_input_delay {*}$fast -min 30 [get_ports ctl_swap_*]
+set_input_delay {*}$fast -max 440 [get_ports ctl_take*]
 set_input_delay {*}$fast -max 520 [get_ports ctl_swap_*]
 set_input_delay {*}$fast -max 405 [get_ports rst_f]
 set_input_delay {*}$half -min 0 [get_ports rst_h]

@@ -20,14 +20,14 @@ sdc = ["constraints/dpd_phase.shift.sdc"]
 
 # Port budgets from the top floorplan, moved where the routed top's flat
 # figures and the partition's own slack showed room (run record top-route-7,
-# Flat timing)
+# Flat timing, and run record top-route-8 traced, Partition budget groups)
 [[timing.port]]
 name = ["in_data", "in_valid"]
 input_ns = [0.0, 1.47]
 
 [[timing.port]]
 name = ["ring_in_*"]
-input_ns = [0.01, 0.18]
+input_ns = [-0.01, 0.18]
 
 [[timing.port]]
 name = ["ring_out_*"]
@@ -35,19 +35,19 @@ output_ns = [-0.04, 0.65]
 
 [[timing.port]]
 name = ["out_*"]
-output_ns = [-0.035, 0.665]
+output_ns = [-0.035, 0.71]
 
 [[timing.port]]
 name = ["coef_*"]
-input_ns = [0.05, 1.8]
+input_ns = [0.04, 1.8]
 
 [[timing.port]]
 name = ["ctl_take"]
-input_ns = [0.04, 0.4]
+input_ns = [0.04, 0.44]
 
 [[timing.port]]
 name = ["ctl_swap_*"]
-input_ns = [0.04, 0.52]
+input_ns = [0.03, 0.52]
 
 [[timing.port]]
 name = ["rst_f"]

@@ -82,6 +82,8 @@ export CLOCK_PAD_REFERENCE = clk_f
 export CLOCK_PAD_CLOCKS = clk_h clk_q
 export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_SL
 export CLOCK_PAD_MOST = 40
+# the top's leaf cell (TOP_LEAF_CELL), which drives each partition clock pin
+export CLOCK_PAD_DRIVER = BUFx6f_ASAP7_75t_SL
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_SL
 
 # timing repair

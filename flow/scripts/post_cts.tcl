@@ -42,6 +42,13 @@ estimate_parasitics -placement
 # Pad each divided clock's root with buffers below its pin until its registers
 # see the clock as late as the clk_f registers that capture from them. The
 # tree builder balances each clock alone, and clk_h has only a few sinks.
+# Drive the clock pins here as the top does, with its leaf cell beside each
+# pin: the constraints' input driver loads the clk_f pin's two roots far
+# more than it loads a divided clock's single pad, and padding against it
+# put the clk_q registers 62 ps behind the clk_f registers in the top
+# (run record top-route-8 traced, clk_q skew and crossing windows).
+set_driving_cell -lib_cell $::env(CLOCK_PAD_DRIVER) -pin Y \
+  [get_ports [concat $reference $::env(CLOCK_PAD_CLOCKS)]]
 foreach clock $::env(CLOCK_PAD_CLOCKS) {
   set captures [crossing_captures $clock $reference]
   set port [$block findBTerm $clock]
@@ -97,7 +104,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Read the constraints once more, so that each port budget counts from the
-# register nearest the padded clock's mean arrival.
+# register nearest the padded clock's mean arrival, and the clock pins take
+# the constraints' input driver again for the repair.
 source $::env(SOURCE_SDC_FILE)
 estimate_parasitics -placement
 
