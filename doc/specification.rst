@@ -346,7 +346,14 @@ and each partition pin is padded to the latest pin of its clock, so that
 the crossing flip-flops of every partition see clk_f and the divided clocks
 within 60 ps. The window is shared as 30 ps at the partition pins and 30 ps
 inside each partition, where the partition's own window check holds it.
-Each partition pads its clk_h and clk_q roots to its clk_f insertion.
+Each partition pads its clk_h and clk_q roots to its clk_f insertion, with
+its clock pins driven as in the top, by the top's leaf cell
+(``BUFx6f_ASAP7_75t_SL``) beside each pin, and not by the constraints'
+input driver, which loads the clk_f pin's two tree roots far more than a
+divided clock's single pad (run record top-route-8 traced, Clock
+insertion, skew and windows). Each mux or root gate of the unit drives its
+trunk root and a single lead buffer, which feeds that clock's register
+leads and SRAM branch.
 
 ==================================  =============
 target                              limit
@@ -439,18 +446,23 @@ The routed top (run record top-route-7, Flat timing) showed the top's side of
 several groups longer than that, with room on the partition's side. Those
 budgets were moved toward the top's figures as far as the partition's slack allowed,
 and ``ctl_*`` was split into ``ctl_take`` and ``ctl_swap_*``, whose top
-paths and partition slack differ.
+paths and partition slack differ. The flat check of top-route-9 (run record
+top-route-8 traced, Partition budget groups) moved five more within the
+partition's slack at their binding corner: the ``ring_in_*`` minimum from
+10 to -10 ps, the ``out_*`` maximum from 665 to 710 ps, the ``coef_*``
+minimum from 50 to 40 ps, the ``ctl_take`` maximum from 400 to 440 ps and
+the ``ctl_swap_*`` minimum from 40 to 30 ps.
 
 =================================  =======  =========  =========
 port group                         clock    min (ps)   max (ps)
 =================================  =======  =========  =========
 ``in_data``, ``in_valid``          clk_h    0          1,470
-``ring_in_*`` input                clk_f    10         180
+``ring_in_*`` input                clk_f    -10        180
 ``ring_out_*`` output              clk_f    -40        650
-``out_*`` output                   clk_f    -35        665
-``coef_*`` input                   clk_q    50         1,800
-``ctl_take`` input                 clk_f    40         400
-``ctl_swap_*`` input               clk_f    40         520
+``out_*`` output                   clk_f    -35        710
+``coef_*`` input                   clk_q    40         1,800
+``ctl_take`` input                 clk_f    40         440
+``ctl_swap_*`` input               clk_f    30         520
 ``rst_f`` input                    clk_f    40         405
 ``rst_h`` input                    clk_h    0          1,200
 ``rst_q`` input                    clk_q    50         1,800
@@ -463,8 +475,9 @@ the pin. The sum of a ring output's and a ring input's maximum budgets
 partition's own halves of a ring hop leave the top less than that sum
 allows, so the layout flow builds the partition with 60 ps more on the ring
 input and 40 ps more on the ring output than these budgets, and with 110 ps of
-hold uncertainty from clk_q to clk_f, for the derates on the top's divergent
-clk_q and clk_f trees. Sign-off times the partition against the budgets in
+hold uncertainty from clk_q and from clk_h to clk_f, for the derates on the
+top's divergent trees and the top's clk_h pins, which arrive up to 97 ps
+ahead of its clk_f pins at FF. Sign-off times the partition against the budgets in
 the table.
 
 Power

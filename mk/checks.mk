@@ -35,6 +35,9 @@ CHECK_UTILIZATION_TOP ?= 52
 CHECK_UTILIZATION_TOLERANCE ?= 1.0
 
 # The window is 60 ps flat, of which a partition may use 30 ps inside.
+# A partition alone is clocked through the top's leaf cell, which drives each
+# of its clock pins in the top.
+CHECK_CLOCK_DRIVER ?= $(if $(filter phase,$(CHECK_LEVEL)),BUFx6f_ASAP7_75t_SL)
 CHECK_WINDOW_PS ?= $(if $(filter top,$(CHECK_LEVEL)),60,30)
 
 # clock of each partition port group's budget
@@ -110,7 +113,7 @@ define check_sessions
 	  CHECK_DESIGN=$(3) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY="$$liberty" \
 	  CHECK_NETLIST="$(4)" CHECK_SDC=$(CURDIR)/constraints/$(3).$$mode.sdc CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_PARTITION_SPEF="$(5)" CHECK_PARTITION_INSTANCES="$(if $(5),$(CHECK_PARTITIONS))" \
-	  CHECK_CLOCK_MODE=$(6) CHECK_REFERENCE_CLOCK=clk_f CHECK_DIVIDED_CLOCKS="clk_h clk_q" \
+	  CHECK_CLOCK_MODE=$(6) CHECK_CLOCK_DRIVER=$(CHECK_CLOCK_DRIVER) CHECK_REFERENCE_CLOCK=clk_f CHECK_DIVIDED_CLOCKS="clk_h clk_q" \
 	  CHECK_OUTPUT=$(CHECK_WORK)/$(1)/$$session.tsv \
 	  sta -no_init -exit $(CHECK_SCRIPTS)/report.tcl > $(CHECK_WORK)/$(1)/$$session.log 2>&1 || \
 	    { grep -E "^(report|load):|Error" $(CHECK_WORK)/$(1)/$$session.log | tail -5; \

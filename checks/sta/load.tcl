@@ -55,5 +55,27 @@ read_sdc $sdc
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "load: port delays of [lindex [split $key ,] 0] refer to [lindex [split $key ,] 1]"
 }
+
+# Drive the clock pins as the top does
+# The constraints give every input, clocks too, the same small driver. Its
+# load on the partition's clk_f pin (two tree roots) made the clk_f tree
+# 47 ps slower alone than in the top, so the partition's clock checks drive
+# the clock pins with the top's leaf cell instead.
+if { [info exists ::env(CHECK_CLOCK_DRIVER)] && $::env(CHECK_CLOCK_DRIVER) ne "" } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if { [get_ports -quiet [get_full_name $source]] ne "" } {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+  set clock_ports [lsort -unique $clock_ports]
+  if { ![llength $clock_ports] } {
+    error "CHECK_CLOCK_DRIVER is set, but no clock has a port as its source"
+  }
+  set_driving_cell -lib_cell $::env(CHECK_CLOCK_DRIVER) -pin Y [get_ports $clock_ports]
+  puts "load: clock ports [join $clock_ports { }] driven by $::env(CHECK_CLOCK_DRIVER)"
+}
 set_propagated_clock [all_clocks]
 puts "load: clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"

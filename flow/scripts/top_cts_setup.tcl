@@ -550,6 +550,7 @@ foreach entry $roots {
   set srams {}
   set registers {}
   set copies {}
+  set units 0
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
@@ -564,10 +565,29 @@ foreach entry $roots {
       lappend srams $iterm
     } elseif { ![unit_clock_cell $inst] } {
       lappend registers $iterm
+    } else {
+      incr units
     }
   }
-  dict for {module iterms} [register_clusters $registers] {
-    set root [build_register_root ${name}_$module $net $driver_point $iterms]
+  set clusters [register_clusters $registers]
+
+  # Feed the register leads and the SRAM branch of a root that also feeds a
+  # trunk or a root gate from one buffer of their own, so that the unit's
+  # cell drives only that buffer and the trunk root or gate. In top-route-9
+  # the gate u_gate_f drove the clk_f trunk root and 13 leads (33.8 fF) at a
+  # 182 ps slew, 91.7 ps of the clk_f insertion (run record top-route-8
+  # traced, Clock insertion, skew and windows).
+  set lead_source $net
+  if { ([dict size $partitions] || $units) && [dict size $clusters] + [llength $srams] > 1 } {
+    set fanout [clock_buffer registers_${name}_fanout $::env(TOP_TRUNK_CELL) {*}$driver_point]
+    feed $fanout $net
+    set lead_source [clock_net registers_${name}_fanout]
+    drive $fanout $lead_source
+    puts [format "Root %s: %d register leads and %d SRAM pins behind [$fanout getName]" \
+      $name [dict size $clusters] [llength $srams]]
+  }
+  dict for {module iterms} $clusters {
+    set root [build_register_root ${name}_$module $lead_source $driver_point $iterms]
     lappend ::clock_roots [list registers ${name}_$module $root]
   }
   dict for {clock pins} $partitions {
@@ -585,7 +605,7 @@ foreach entry $roots {
     error "reset copies on [$net getName] have no partition clock to hang on"
   }
   if { [llength $srams] } {
-    set root [build_branch $name $net $driver_point $srams]
+    set root [build_branch $name $lead_source $driver_point $srams]
     lappend ::clock_roots [list branch $name $root]
   }
 }

@@ -12,14 +12,28 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # neighbour per 100 um leg, which neither the placement nor the global
 # route estimate counts. Their roots then moved by -44 to +31 ps between
 # global route and sign-off, against the pads set at the tree stage. The
-# trunks stay on the default rule, because with the rule on them global
-# routing dropped it one trunk leaf at a time to relieve congestion, after
-# 30 iterations each, and was stopped after the fifth.
+# trunks do not take this rule, because with it global routing dropped the
+# rule one trunk leaf at a time to relieve congestion, after 30 iterations
+# each, and was stopped after the fifth.
 create_ndr -name clock_lead -spacing {M4:M7 *2} -width *1
 foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] && [string match registers_* [[$iterm getInst] getName]] } {
       assign_ndr -ndr clock_lead -net [$net getName]
     }
+  }
+}
+
+# Put the trunks ahead in layer assignment
+# The global router assigns layers to nets with a rule first and to the rest
+# shortest first, so the long trunk rows came last, found no room on M4 and
+# M6 under the southern partitions and were dropped to M2 and M3 (five row
+# nets with 30 to 144 um there in top-route-9). A rule at the default width
+# and spacing puts them first and takes no extra track.
+create_ndr -name clock_trunk -spacing {M4:M7 *1} -width *1
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"
+       && [regexp {^(trunk|registers|branch)_} [$net getName]] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

@@ -138,7 +138,11 @@ export TOP_SCAN_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # routed repair
 export TOP_ECO_ROUNDS = 12
-export TOP_ECO_LEAKAGE_SLACK = 150
+# The leakage pass tries cells from this setup slack up, and keeps a swap
+# only where both margins hold. At 150 ps it moved 1,347 cells in
+# top-route-9, and the top's idle power stayed 0.4 points over its limit,
+# with leakage 0.65 of its 1.99 mW (run record top-route-8 traced, Idle power).
+export TOP_ECO_LEAKAGE_SLACK = 100
 export TOP_ECO_SLEW_MARGIN = 20
 
 # final report
