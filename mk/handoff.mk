@@ -130,6 +130,8 @@ handoff-inputs:
 	@rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_DIR)/pins.rst \
 	  $(addprefix $(HANDOFF_DIR)/,$(foreach level,dpd_phase thetford_dpd,$(level).* $(level)_*.lib))
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@git -C $(CURDIR) rev-parse HEAD > $(HANDOFF_WORK)/commit.txt
+	@git -C $(CURDIR) status --porcelain > $(HANDOFF_WORK)/tree_status.txt
 
 # Copy each corner's cell libraries, with the clock gates' enabled fall
 # condition dropped, because case analysis on the scan enable otherwise

@@ -5,7 +5,6 @@ import csv
 import hashlib
 import os
 import re
-import subprocess
 import sys
 import textwrap
 from collections import defaultdict
@@ -518,10 +517,6 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def git(*arguments):
-    return subprocess.run(["git", *arguments], check=True, capture_output=True, text=True).stdout
-
-
 NOTES = {
     "gds": "final layout",
     "lef": "abstract, write_abstract_lef -bloat_occupied_layers",
@@ -538,8 +533,19 @@ NOTES = {
 
 
 def manifest_command(options):
-    commit = git("rev-parse", "HEAD").strip()
-    changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    # Take the tree as it stood when the hand-off began, because the
+    # tables step rewrites the pin document in the tree.
+    facts = {}
+    for name in ("commit.txt", "tree_status.txt"):
+        path = os.path.join(options.facts, name)
+        if not os.path.isfile(path):
+            raise HandoffError(f"{name} missing in {options.facts}")
+        with open(path) as stream:
+            facts[name] = stream.read()
+    commit = facts["commit.txt"].strip()
+    if not commit:
+        raise HandoffError(f"commit.txt in {options.facts} is empty")
+    changes = [line for line in facts["tree_status.txt"].splitlines() if line.strip()]
     dirty = "yes" if changes else "no"
     print(f"handoff_tables: commit {commit}, {len(changes)} changed paths in the tree")
     for line in changes:
@@ -606,7 +612,7 @@ def main():
     options = parser.parse_args()
     try:
         {"pins": pins_command, "manifest": manifest_command, "gds": gds_command}[options.command](options)
-    except (HandoffError, OSError, subprocess.CalledProcessError) as error:
+    except (HandoffError, OSError) as error:
         print(f"handoff_tables: ERROR {error}")
         return 1
     return 0
