@@ -6,7 +6,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/thetford_dpd/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/thetford_dpd/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/thetford_dpd/base
 TOP_ABSTRACT ?= $(TOP_WORK)/phase_abstract
-TOP_CORES ?= 8
+# Twelve threads, because the top's detailed routes run alone, after the
+# partition's sign-off run that goes beside the top's first stages.
+TOP_CORES ?= 12
 TOP_SCRIPTS = $(CURDIR)/flow/scripts
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on make's

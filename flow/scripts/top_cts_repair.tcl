@@ -111,8 +111,22 @@ proc match_pin { root } {
   for { set depth 0 } { $depth < 8 } { incr depth } {
     set master [[$inst getMaster] getName]
     if { [string match AO22* $master] } {
+      # Follow the pads that an earlier pass put ahead of the main input
       set main [$inst findITerm A1]
-      if { [$main getNet] eq [[$inst findITerm B1] getNet] } {
+      set net [$main getNet]
+      for { set hop 0 } { $hop < $::env(TOP_PAD_MOST) && $net ne [[$inst findITerm B1] getNet] } { incr hop } {
+        set pad ""
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] && [string match clock_pad_* [[$iterm getInst] getName]] } {
+            set pad [$iterm getInst]
+          }
+        }
+        if { $pad eq "" } {
+          return ""
+        }
+        set net [[$pad findITerm A] getNet]
+      }
+      if { $net eq [[$inst findITerm B1] getNet] } {
         return $main
       }
       return ""

@@ -1,0 +1,74 @@
+top-cts-6: the top's clock changes judged at global route
+=========================================================
+
+Why
+---
+
+The record *top-route-8 traced* found the root gate ``u_clock.u_gate_f``
+driving the clk_f trunk root and 13 register leads (33.8 fF) at a 182 ps
+slew, 91.7 ps of the 675.6 ps clk_f insertion, and the trunk rows of five
+partition pins routed partly on M2 and M3. It also found that the flow saw
+the ring hop from ``u_phase3`` to ``u_phase4`` 59 ps easier than flat timing,
+because the partition views' setup checks carry no derate and no input
+slew.
+
+Fix
+---
+
+- Each mux or root gate of the clock unit now drives its trunk root and one
+  lead buffer (``registers_<root>_fanout``), which feeds the register leads
+  and the SRAM branch of that root. The build reported 13 leads behind
+  ``registers_clk_f_gated_fanout``, 3 behind the ungated clk_f root, 3 on
+  clk_h, and 7 leads and 2 SRAM pins on clk_q.
+- The flow's top constraints derate the setup checks of the partition
+  instances by 15% (``set_timing_derate -cell_check -late 1.15``), the
+  ratio of the flat figure to the view's at the hop's worst pin (469.8
+  against 410.6 ps). Sign-off reads the views as they are.
+- The routed repair's leakage pass starts at 100 ps of setup slack, in
+  place of 150 ps.
+
+Run
+---
+
+``make top-route`` of commit d5e0484 with ``TOP_WORK`` in a scratch folder,
+``TOP_PHASE_VIEWS`` on the views of ``release-1.0`` (the partition of
+``phase-signoff-3``) and ``TOP_GRT_SETUP_FLOOR=100000``, which stops the
+stage after its global-route report. Placement took 684 s and the tree
+1,048 s. A second run from the same tree, with the trunk rule of commit
+273e4d0 (the trunk nets take a rule at the default width and spacing, so
+that the global router assigns their layers first), repeated global
+routing.
+
+The figures below are the flow's own reports (``4_top_clock.txt``,
+``5_1_grt_clock_tree.txt``, ``5_1_grt_summary.txt``), at SS with the
+flow's two corners loaded and placement or global-route parasitics. The
+release column is the same report of the release run.
+
+======================================  ===============  ===============
+figure                                  ``release-1.0``  ``top-cts-6``
+======================================  ===============  ===============
+trunk means after alignment (tree)      366.9 ps         325.5 ps
+clk_f partition pins (tree)             447.4-448.2 ps   387.2-387.9 ps
+clk_f pins (global route)               441.5-471.5 ps   378.6-398.5 ps
+clk_h pins (global route)               416.5-433.0 ps   373.6-392.0 ps
+clk_f tree sinks, mean (global route)   631.7 ps         549.1 ps
+clk_q tree sinks, mean (global route)   613.3 ps         588.0 ps
+pads inserted, all passes (tree)        583              503
+clock buffers (tree)                    978              907
+hold buffers (global route)             5,344            5,101
+clk_f setup WNS (tree)                  -58.7 ps         -10.5 ps
+clk_f setup WNS (global route)          +39.0 ps         +39.7 ps
+clk_f hold WNS at FF (global route)     +18.6 ps         +20.0 ps
+overflow (global route)                 0                0
+======================================  ===============  ===============
+
+The clk_f pins came 60 to 73 ps earlier, with the same margin at global
+route, which now includes the 15% on the partitions' setup checks.
+
+Not judged
+----------
+
+The partition views of this run are those of ``phase-signoff-3``, whose
+clk_q registers sit 48 ps behind its clk_f registers in context, so the
+clk_q pins and registers of this run do not stand for the next partition.
+Detailed routing, extraction, flat timing and the own checks were not run.

@@ -180,6 +180,6 @@ Other targets:
 | `make cases` | write the vectors again |
 
 The routed stages pin their thread counts (four for the partition's tree and
-route, eight for the top), because a stage repeats exactly only at the count
+route, twelve for the top), because a stage repeats exactly only at the count
 that made it. `build/` is a work folder and is never committed. Each stage
 reruns only when the content of its inputs changes.
