@@ -24,16 +24,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Put the trunks ahead in layer assignment
+# Put the trunk rows ahead in layer assignment
 # The global router assigns layers to nets with a rule first and to the rest
 # shortest first, so the long trunk rows came last, found no room on M4 and
 # M6 under the southern partitions and were dropped to M2 and M3 (five row
 # nets with 30 to 144 um there in top-route-9). A rule at the default width
-# and spacing puts them first and takes no extra track.
+# and spacing puts them first and takes no extra track. The lead repeaters
+# stay off it, because with the rule on them too the clk_f leads left M6 and
+# M7 and every clk_f pin came 12 ps later (run record top-cts-6).
 create_ndr -name clock_trunk -spacing {M4:M7 *1} -width *1
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"
-       && [regexp {^(trunk|registers|branch)_} [$net getName]] } {
+       && [regexp {^trunk_.*_(row|node|leaf)_} [$net getName]] } {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
