@@ -336,18 +336,18 @@ Each partition was signed off against port budgets derived from the top's
 floorplan. They count from the mean clock arrival at the partition's
 registers.
 
-.. table:: Partition port budgets, ``phase-signoff-3``
+.. table:: Partition port budgets, ``phase-signoff-4``
 
    =================================  =======  =========  =========
    port group                         clock    min (ps)   max (ps)
    =================================  =======  =========  =========
    ``in_data``, ``in_valid``          clk_h    0          1,470
-   ``ring_in_*`` input                clk_f    10         180
+   ``ring_in_*`` input                clk_f    -10        180
    ``ring_out_*`` output              clk_f    -40        650
-   ``out_*`` output                   clk_f    -35        665
-   ``coef_*`` input                   clk_q    50         1,800
-   ``ctl_take`` input                 clk_f    40         400
-   ``ctl_swap_*`` input               clk_f    40         520
+   ``out_*`` output                   clk_f    -35        710
+   ``coef_*`` input                   clk_q    40         1,800
+   ``ctl_take`` input                 clk_f    40         440
+   ``ctl_swap_*`` input               clk_f    30         520
    ``rst_f`` input                    clk_f    40         405
    ``rst_h`` input                    clk_h    0          1,200
    ``rst_q`` input                    clk_q    50         1,800

@@ -35,9 +35,11 @@ CHECK_UTILIZATION_TOP ?= 52
 CHECK_UTILIZATION_TOLERANCE ?= 1.0
 
 # The window is 60 ps flat, of which a partition may use 30 ps inside.
-# A partition alone is clocked through the top's leaf cell, which drives each
-# of its clock pins in the top.
+# The partition's clock reports read sessions of their own, whose clock pins
+# the top's leaf cell drives, as it does in the top. Its timing report keeps
+# the constraints' input driver, as sign-off does.
 CHECK_CLOCK_DRIVER ?= $(if $(filter phase,$(CHECK_LEVEL)),BUFx6f_ASAP7_75t_SL)
+CHECK_CLOCK_SET = $(if $(CHECK_CLOCK_DRIVER),clock,sta)
 CHECK_WINDOW_PS ?= $(if $(filter top,$(CHECK_LEVEL)),60,30)
 
 # clock of each partition port group's budget
@@ -87,10 +89,10 @@ check_empty :=
 CHECK_STAMP = stamp_$(subst $(check_empty) ,_,$(strip $(CHECK_MODES)))
 CHECK_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 CHECK_TABLES = $(foreach set,$(CHECK_TABLE_SETS),$(foreach session,$(CHECK_SESSIONS),$(CHECK_WORK)/$(set)/$(session).tsv))
-CHECK_FUNC_TABLES = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/sta/func_$(corner).tsv)
+CHECK_FUNC_TABLES = $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/$(CHECK_CLOCK_SET)/func_$(corner).tsv)
 
 # The clock reports read the functional sessions only.
-.PHONY: checks check-inputs check-cells check-sta check-timing check-timing-flat check-skew check-insertion \
+.PHONY: checks check-inputs check-cells check-sta check-clock-sta check-timing check-timing-flat check-skew check-insertion \
   check-window check-slvt check-utilization
 
 # stop early, by name, on a missing input
@@ -101,7 +103,7 @@ check-inputs:
 
 # Run one timing session per mode and corner, as many at once as
 # CHECK_JOBS allows. $(1) table set, $(2) liberty suffix, $(3) design,
-# $(4) netlists, $(5) partition SPEF, $(6) clock mode
+# $(4) netlists, $(5) partition SPEF, $(6) clock mode, $(7) clock pin driver
 define check_sessions
 	@mkdir -p $(CHECK_WORK)/$(1)
 	@printf '%s\n' $(CHECK_SESSIONS) | xargs -P $(CHECK_JOBS) -I{} bash -c 'set -o pipefail; \
@@ -113,7 +115,7 @@ define check_sessions
 	  CHECK_DESIGN=$(3) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY="$$liberty" \
 	  CHECK_NETLIST="$(4)" CHECK_SDC=$(CURDIR)/constraints/$(3).$$mode.sdc CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_PARTITION_SPEF="$(5)" CHECK_PARTITION_INSTANCES="$(if $(5),$(CHECK_PARTITIONS))" \
-	  CHECK_CLOCK_MODE=$(6) CHECK_CLOCK_DRIVER=$(CHECK_CLOCK_DRIVER) CHECK_REFERENCE_CLOCK=clk_f CHECK_DIVIDED_CLOCKS="clk_h clk_q" \
+	  CHECK_CLOCK_MODE=$(6) CHECK_CLOCK_DRIVER=$(7) CHECK_REFERENCE_CLOCK=clk_f CHECK_DIVIDED_CLOCKS="clk_h clk_q" \
 	  CHECK_OUTPUT=$(CHECK_WORK)/$(1)/$$session.tsv \
 	  sta -no_init -exit $(CHECK_SCRIPTS)/report.tcl > $(CHECK_WORK)/$(1)/$$session.log 2>&1 || \
 	    { grep -E "^(report|load):|Error" $(CHECK_WORK)/$(1)/$$session.log | tail -5; \
@@ -136,7 +138,17 @@ $(CHECK_WORK)/abstract/$(CHECK_STAMP): $(wildcard $(CHECK_TOP_NETLIST) $(CHECK_T
 	$(call check_sessions,abstract,views,thetford_dpd,$(CHECK_TOP_NETLIST),,none)
 	@touch $@
 
+# the partition clocked as in the top
+$(CHECK_WORK)/clock/$(CHECK_STAMP): $(wildcard $(CHECK_NETLISTS) $(CHECK_SPEF)) \
+    $(wildcard $(CURDIR)/constraints/*.sdc $(CURDIR)/constraints/common.tcl $(CHECK_SCRIPTS)/*.tcl) \
+    $(CHECK_LIBRARY_LISTS) | check-inputs
+	@rm -f $@
+	$(call check_sessions,clock,,$(CHECK_DESIGN),$(CHECK_NETLISTS),,func,$(CHECK_CLOCK_DRIVER))
+	@touch $@
+
 check-sta: $(foreach set,$(CHECK_TABLE_SETS),$(CHECK_WORK)/$(set)/$(CHECK_STAMP))
+
+check-clock-sta: $(CHECK_WORK)/$(CHECK_CLOCK_SET)/$(CHECK_STAMP)
 
 # judge slack per clock, and at the top the partition budgets
 check-timing: check-sta
@@ -151,18 +163,18 @@ check-timing-flat:
 	$(MAKE) --no-print-directory check-timing CHECK_LEVEL=top
 
 check-skew:
-	$(MAKE) --no-print-directory check-sta CHECK_MODES=func
+	$(MAKE) --no-print-directory check-clock-sta CHECK_MODES=func
 	$(CHECK_JUDGE) skew --report $(CHECK_WORK)/skew.txt --tables $(CHECK_FUNC_TABLES) \
 	  --limit clk_f=$(CHECK_SKEW_PS) clk_h=$(CHECK_SKEW_PS) clk_q=$(CHECK_SKEW_PS) \
 	  $(if $(filter top,$(CHECK_LEVEL)),--divided clk_h clk_q)
 
 check-insertion:
-	$(MAKE) --no-print-directory check-sta CHECK_MODES=func
+	$(MAKE) --no-print-directory check-clock-sta CHECK_MODES=func
 	$(CHECK_JUDGE) insertion --report $(CHECK_WORK)/insertion.txt --tables $(CHECK_FUNC_TABLES) \
 	  --limit clk_f=$(CHECK_INSERTION_F_PS) clk_h=$(CHECK_INSERTION_DIVIDED_PS) clk_q=$(CHECK_INSERTION_DIVIDED_PS)
 
 check-window:
-	$(MAKE) --no-print-directory check-sta CHECK_MODES=func
+	$(MAKE) --no-print-directory check-clock-sta CHECK_MODES=func
 	$(CHECK_JUDGE) window --report $(CHECK_WORK)/window.txt --tables $(CHECK_FUNC_TABLES) \
 	  --instances "$(CHECK_PARTITIONS)" --limit clk_h=$(CHECK_WINDOW_PS) clk_q=$(CHECK_WINDOW_PS)
 

@@ -269,3 +269,23 @@ parasitics and ideal clocks.
      - 0
      - 0; sign-off DRC passes at both levels
      - 191,688 die; SIGNOFF PASS at both levels under the release bars; ``make signoff`` failed on the own top checks; final netlists equal to ``phase-signoff-3`` and ``top-route-9``; own-check misses as there
+   * - ``top-cts-6``
+     - d5e0484 and 273e4d0, on the views of ``release-1.0``
+     - ``thetford_dpd``
+     - global route, stopped by an unreachable floor; the trunk rule in three variants
+     - +39.7 (clk_f, global route)
+     - 0.0
+     - +20.0 (clk_f, FF, global route)
+     - 0
+     - not run
+     - clk_f partition pins 60 to 73 ps earlier than in ``release-1.0``
+   * - ``phase-signoff-4``
+     - c3216f0, route from 273e4d0
+     - ``dpd_phase``
+     - whole sign-off, both modes; own top checks on the release top with this partition
+     - 15.4 (sign-off, ``func`` SS); flat -23.1 on the release top
+     - 0.0
+     - 7.48 (FF); flat +0.1 (FF, both modes)
+     - 0
+     - 0
+     - 11,311 die, 7,055 cells' area; SIGNOFF PASS; own checks pass

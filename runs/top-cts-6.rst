@@ -34,10 +34,14 @@ Run
 ``TOP_PHASE_VIEWS`` on the views of ``release-1.0`` (the partition of
 ``phase-signoff-3``) and ``TOP_GRT_SETUP_FLOOR=100000``, which stops the
 stage after its global-route report. Placement took 684 s and the tree
-1,048 s. A second run from the same tree, with the trunk rule of commit
-273e4d0 (the trunk nets take a rule at the default width and spacing, so
-that the global router assigns their layers first), repeated global
-routing.
+1,048 s. Three more global routes started from the same tree, with a rule at the
+default width and spacing on some trunk nets, because the global router
+assigns layers to nets with a rule first and had dropped the long trunk
+rows to M2 and M3 (five row nets in ``top-route-9``). With the rule on
+every trunk, lead and branch net (commit 273e4d0) the flow's repair at
+global route was run too. With the rule on every trunk net, and on the
+rows, nodes and leaves alone, only the global route and its report were
+run (``SKIP_INCREMENTAL_REPAIR=1``, no scan hold hook).
 
 The figures below are the flow's own reports (``4_top_clock.txt``,
 ``5_1_grt_clock_tree.txt``, ``5_1_grt_summary.txt``), at SS with the
@@ -64,6 +68,19 @@ overflow (global route)                 0                0
 
 The clk_f pins came 60 to 73 ps earlier, with the same margin at global
 route, which now includes the 15% on the partitions' setup checks.
+
+The trunk rule matched the pins of each clock within 5 ps. On the leads too
+it moved the clk_f leads from M6 and M7 to M4, and every clk_f pin came
+12 ps later, so the rule stays on the rows, nodes and leaves (commit
+dd83a2a).
+
+=========================================  ===============  ===============  ===============
+pin arrival at SS, global route            no rule          every trunk net  rows, nodes, leaves
+=========================================  ===============  ===============  ===============
+clk_f pins                                 378.6-398.5 ps   402.4-407.4 ps   390.1-395.1 ps
+clk_h pins                                 373.6-392.0 ps   380.1-385.1 ps   380.1-385.1 ps
+clk_f setup WNS, after repair              +39.7 ps         +40.2 ps         not repaired
+=========================================  ===============  ===============  ===============
 
 Not judged
 ----------
