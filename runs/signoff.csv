@@ -10,13 +10,13 @@ dpd_phase,core_area_um2,10843.4
 dpd_phase,die_area_um2,11310.7
 dpd_phase,excepted_endpoints,0
 dpd_phase,exceptions,2
-dpd_phase,hold_slack_ns,0.006903
+dpd_phase,hold_slack_ns,0.007481
 dpd_phase,period_ns,0.90422
-dpd_phase,power_mw,27.8445
-dpd_phase,setup_slack_ns,0.015535
+dpd_phase,power_mw,27.8102
+dpd_phase,setup_slack_ns,0.015384
 dpd_phase,synth_cells,48744
 dpd_phase,timed_endpoints,17324
-dpd_phase,wire_length_um,208576
+dpd_phase,wire_length_um,210705
 thetford_dpd,bench_idle_end_ns,2946.38
 thetford_dpd,bench_idle_start_ns,1070.79
 thetford_dpd,bench_latency_cycles,12
