@@ -173,6 +173,27 @@ foreach inst [concat $added $moved] {
   }
 }
 puts "ECO: [llength $moved] placed cells moved by legalization, $stripped nets to route again"
+
+# Route the nets of the router's last markers again
+# The detailed route of top-route-10 ended its 64 passes on one M4 spacing
+# marker between a partition's obstruction and a net that the ECO does not
+# otherwise touch.
+set marked {}
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "ECO: net $name of the router's report not found"
+    }
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend marked $name
+    }
+  }
+}
+close $report
+puts "ECO: [llength $marked] nets of the router's markers to route again: [join $marked { }]"
 global_route -end_incremental
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
