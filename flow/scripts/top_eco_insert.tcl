@@ -175,7 +175,7 @@ foreach inst [concat $added $moved] {
 puts "ECO: [llength $moved] placed cells moved by legalization, $stripped nets to route again"
 
 # Route the nets of the router's last markers again
-# The detailed route of top-route-10 ended its 64 passes on one M4 spacing
+# The detailed route of top-route-10 ended its last pass on one M4 spacing
 # marker between a partition's obstruction and a net that the ECO does not
 # otherwise touch.
 set marked {}
