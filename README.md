@@ -91,6 +91,25 @@ shift mode (the top's sign-off run of `release-1.0`: 16 of 16 bench runs,
 | drain count 24 read as 25 | the gate passes one more clk_f edge, and that edge finds every register of the gated branch at zero or at its steady value, so no DAC word changes; STATUS shows `clock_on` only at clk_q edges, where both counts read alike, and the documents do not give the register port's sampling edge to one clk_f cycle |
 | reset of `stage_valid` dropped in `u_phase6` and in `u_phase7` | the valid pipeline's input has its own reset, so a clk_f reset of six edges or more fills all five stages with zeros; at the specified minimum `rst_n` length the partitions' reset lasts at least 11 clk_f edges in either mode, so only a shorter reset, which the specification does not allow, would show it |
 
+## Since the release
+
+The partition was rebuilt and signed off again as `phase-signoff-4`
+(SIGNOFF PASS, 28 groups, setup +15.4 ps, hold +7.48 ps; own checks pass).
+Its divided clocks are padded with the top's leaf cell driving the clock
+pins, as in the top, its layout flow keeps 110 ps of hold margin from clk_h
+to clk_f, and five port budgets moved within its slack (`ring_in_*` minimum
+-10 ps, `out_*` maximum 710 ps, `coef_*` minimum 40 ps, `ctl_take` maximum
+440 ps, `ctl_swap_*` minimum 30 ps). The partition's own clock checks now
+drive its clock pins with that leaf cell. On the release top with this
+partition (its pins are unchanged), the own top checks gave flat hold +0.1
+ps in both modes, clk_q skew 83.1 ps, clk_q insertion 691.0 ps and every
+crossing window within 60 ps. Flat setup (-23.1 ps on the ring hop), clk_f
+insertion (676.0 ps) and five budget groups on the top's side still miss
+there (run record `phase-signoff-4`). The top's clock changes were judged at
+global route in `top-cts-6`, and the top is being rebuilt on the new
+partition (`top-route-10`); the figures of the table above are still those
+of the release until that run is recorded.
+
 ## Open items
 
 Every miss of the own checks stands in `signoff/pending` with its figure
