@@ -289,3 +289,13 @@ parasitics and ideal clocks.
      - 0
      - 0
      - 11,311 die, 7,055 cells' area; SIGNOFF PASS; own checks pass
+   * - ``top-route-10``
+     - 06658a0 with dd83a2a and, in the routed repair, c553240; on the views of ``phase-signoff-4``
+     - ``thetford_dpd``
+     - final (GDS); sign-off run without its routing, DRC and mutant groups, which had not ended; own checks
+     - -3.1 (sign-off, func SS, 11 endpoints); flat -15.5
+     - -19.2 (sign-off)
+     - -0.5 (sign-off, FF); flat -5.2 (func FF), -3.8 (shift FF)
+     - 0
+     - 1 marker after detailed routing, routed again in the repair; not judged
+     - 191,688 die; SIGNOFF FAIL (slack, slew, TT clock slew); clk_q skew and divided-clock insertion met
