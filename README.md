@@ -36,16 +36,17 @@ commit d512466, views script of 357f1b2), and the top's are those of
 
 The own checks pass at the partition, and at the top they pass clk_f and
 clk_h skew, clk_h insertion, the top's own crossing windows, scan shift
-through all 17 chains, SLVT and utilization. They miss flat timing, clk_q
-skew, clk_f and clk_q insertion, three partition instances' clk_q windows
-and idle power (figures below). Each miss stands in `signoff/pending` with
-the cause that the record *top-route-8 traced* found, and these targets of
-the requirements are not met.
+through all 17 chains, SLVT and utilization. In the release they miss flat
+timing, clk_q skew, clk_f and clk_q insertion, three partition instances'
+clk_q windows and idle power (figures below), and these targets of the
+requirements are not met. The runs since the release are under *Since the
+release*, and `signoff/pending` holds the misses of main's latest runs.
 
 The figures below come from `release-1.0` and its sign-off and own-check
 runs, unless a row names another run. `.ci/run` passed on clean checkouts
 of 7da76ab (1,298 s), 3daeb0c (1,167 s), d054c9e (1,806 s, beside the
-release run) and 0dccb8c (1,216 s, the release records).
+release run), 0dccb8c (1,216 s, the release records), 273e4d0 (1,337 s)
+and a796e90 (1,270 s).
 
 RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
 from a report, a review finding or a failing test; the one since is the
@@ -93,6 +94,9 @@ shift mode (the top's sign-off run of `release-1.0`: 16 of 16 bench runs,
 
 ## Since the release
 
+The table above stands for the release. Main has moved on, and its
+`make signoff` now builds the runs below, whose top does not pass sign-off.
+
 The partition was rebuilt and signed off again as `phase-signoff-4`
 (SIGNOFF PASS, 28 groups, setup +15.4 ps, hold +7.48 ps; own checks pass).
 Its divided clocks are padded with the top's leaf cell driving the clock
@@ -100,51 +104,62 @@ pins, as in the top, its layout flow keeps 110 ps of hold margin from clk_h
 to clk_f, and five port budgets moved within its slack (`ring_in_*` minimum
 -10 ps, `out_*` maximum 710 ps, `coef_*` minimum 40 ps, `ctl_take` maximum
 440 ps, `ctl_swap_*` minimum 30 ps). The partition's own clock checks now
-drive its clock pins with that leaf cell. On the release top with this
-partition (its pins are unchanged), the own top checks gave flat hold +0.1
-ps in both modes, clk_q skew 83.1 ps, clk_q insertion 691.0 ps and every
-crossing window within 60 ps. Flat setup (-23.1 ps on the ring hop), clk_f
-insertion (676.0 ps) and five budget groups on the top's side still miss
-there (run record `phase-signoff-4`). The top's clock changes were judged at
-global route in `top-cts-6`, and the top is being rebuilt on the new
-partition (`top-route-10`); the figures of the table above are still those
-of the release until that run is recorded.
+drive its clock pins with that leaf cell.
+
+The top was rebuilt on that partition as `top-route-10`, with one lead
+buffer behind each clock-unit cell, a layer-assignment rule on the trunk
+rows, and a 15% derate on the partitions' setup checks in the flow (changes
+judged at global route in `top-cts-6`). Its own checks, against the release:
+
+| target | limit | `release-1.0` | `top-route-10` |
+|---|---|---|---|
+| top setup, sign-off | met | +15.3 ps | -3.1 ps (11 endpoints) |
+| top hold, sign-off | met | +14.1 ps | -0.5 ps (2 endpoints, FF) |
+| top slew, sign-off | 320 ps | met | 5 pins over at SS, worst 428.2 ps |
+| flat setup, own check | met | -19.8 ps | -15.5 ps |
+| flat hold, own check | met | -32.5 / -48.7 ps | -5.2 / -3.8 ps (func / shift, FF) |
+| partition budget groups | none missed | 11 | 7 |
+| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 95.6 / 75.9 / 63.1 ps |
+| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 622.7 / 570.6 / 598.8 ps |
+| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 67.0 ps (u_phase5 clk_h), 64.4 ps (u_phase2 clk_h), 62.2 ps (top clk_q) |
+| idle power, top, SS | 15% | 15.4% | 15.1% |
+
+The top's sign-off run of `top-route-10` was recorded before its routing,
+DRC and mutant groups had ended, so those three are not judged for it. Every
+other group passed, bench 16 of 16, LVS, equivalence and the static drop
+among them. Scan shift passes through all 17 chains, and SLVT (15.2% top)
+and utilization pass.
 
 ## Open items
 
-Every miss of the own checks stands in `signoff/pending` with its figure
-and traced cause; the record of `top-route-9` gives the before-and-after
-table, and the record *top-route-8 traced* the path-by-path trace. Closed in
-`top-route-9`: shift-mode hold (the flow's shift sessions read clock gate
-views that stopped the partitions' clk_f, and the routed repair now pads
-every scan endpoint, planned with the own checks' gate views) and slew
-(output ports are now read), so the top is signed off.
+Every miss stands in `signoff/pending` with its figure; the records of
+`top-route-10`, `phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- Flat timing: setup -19.8 ps on the ring hop from `u_phase3` to
-  `u_phase4` (36 of its 57 top nets unbuffered); hold -32.5 ps (func, FF)
-  and -48.7 ps (shift, FF) on the clk_h to clk_f transfer inside every
-  partition, which the partition's constraints give no margin for; 11
-  budget groups missed, 8 of which the partition has the slack to move.
+- Top sign-off on `top-route-10`: setup -3.1 ps (`u_gather`), hold -0.5 ps
+  (an SRAM address), 5 pins over the slew limit, 3 clock pins over 60 ps at
+  TT. The routed repair left them, and it was not run a second time.
+- Flat timing: setup -15.5 ps and the ring hop from `u_phase3` to
+  `u_phase4`, which the flow's 15% derate on the partitions' setup checks
+  did not get buffered enough; hold -5.2 ps at FF; 7 budget groups.
 - The partition's Liberty views carry no derate and no input slew on their
-  check arcs, so the top's flow, its sign-off and a chip-level run through
-  the hand-off views see partition inputs up to about 57 ps easier than
-  flat timing. Sign-off's PASS rests on those views.
-- clk_q skew 113.4 ps, insertion 675.6 ps (clk_f) and 723.1 ps (clk_q), and
-  three partition instances' clk_q windows (up to 68.0 ps); the root gate
-  `u_clock.u_gate_f` drives 14 loads at a 182 ps slew, and the row branch
-  wires part the instances.
-- Idle power at the top: 15.4% of full load at SS against 15%; the
-  `ctl_take` strobes toggle while the partitions' clock is gated.
+  setup checks. The top's flow now adds 15% to them, sign-off reads them as
+  they are.
+- clk_f insertion 622.7 ps. The clk_f pins, within 5 ps of each other at
+  global route, spread over 27 ps after detailed routing, which also sets
+  the clk_h windows of `u_phase2` and `u_phase5` (64.4 and 67.0 ps).
+- Idle power 15.1% at SS. The `ctl_take` strobes change every clk_f cycle
+  while the partitions' clock is gated, and they cannot be held there
+  without a change inside the partition, because the gate opens on a clk_h
+  edge that `valid_h` decides and the first take after it needs the strobes'
+  phase of that cycle.
 - The flow's tree-stage shift repair and stage reports still read the
   platform's clock gate views.
-- The hand-off of the release (run record *release-1.0*) marks every file
-  of its manifest `dirty`, because the target rewrites `doc/pins.rst`
-  before it writes the manifest. The top's pins stand interleaved along
-  the edges.
-- A partition build with a 110 ps hold margin on the clk_h to clk_f
-  transfer (the fix that the trace of `top-route-8` proposes) was started
-  beside the release run and stopped at its detailed route, unmeasured,
-  because two detailed routes side by side slowed each other by 1.7 times.
+- The hand-off manifest now takes the commit and tree state from the start
+  of the hand-off (the release's manifest marked every file `dirty`); no
+  hand-off has run since. The top's pins stand interleaved along the edges.
+- The routed repair stage of `top-route-10` ran with a script committed
+  while it ran, so its hash predates the script and the next `make` runs
+  that stage again.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
