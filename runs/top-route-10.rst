@@ -82,10 +82,9 @@ scan shift, 17 chains                      pass             pass
 
 clk_q skew and the divided clocks' insertion are met. clk_f insertion came
 53 ps closer. The clk_f partition pins, matched within 5 ps at global
-route, came out 401.7 to 429.1 ps in the final report, and that spread now
-sets the clk_h windows of ``u_phase2`` and ``u_phase5`` and most of the
-clk_f skew. The ring hop still misses: the 15% derate on the partitions'
-setup checks did not make the flow buffer it enough.
+route, came out 401.7 to 429.1 ps in the flow's final report. The ring hop
+still misses with the 15% derate on the partitions' setup checks in the
+flow.
 
 Not checked
 -----------
@@ -94,5 +93,5 @@ The sign-off run's routing, DRC, mutant and record groups had not ended
 when the run was recorded, so whether the router's last marker survived the
 routed repair is not known.
 The sign-off misses were not repaired by a second round of the routed
-repair. No trace of the flat setup and hold endpoints was made beyond the
-check's tables.
+repair. No trace of the flat setup and hold endpoints, the ring hop's
+buffering or the two clk_h windows was made beyond the check's tables.

@@ -138,15 +138,16 @@ Every miss stands in `signoff/pending` with its figure; the records of
 - Top sign-off on `top-route-10`: setup -3.1 ps (`u_gather`), hold -0.5 ps
   (an SRAM address), 5 pins over the slew limit, 3 clock pins over 60 ps at
   TT. The routed repair left them, and it was not run a second time.
-- Flat timing: setup -15.5 ps and the ring hop from `u_phase3` to
-  `u_phase4`, which the flow's 15% derate on the partitions' setup checks
-  did not get buffered enough; hold -5.2 ps at FF; 7 budget groups.
+- Flat timing: setup -15.5 ps, and the ring hop from `u_phase3` to
+  `u_phase4` still misses with the flow's 15% derate on the partitions'
+  setup checks (not traced); hold -5.2 ps at FF; 7 budget groups.
 - The partition's Liberty views carry no derate and no input slew on their
   setup checks. The top's flow now adds 15% to them, sign-off reads them as
   they are.
 - clk_f insertion 622.7 ps. The clk_f pins, within 5 ps of each other at
-  global route, spread over 27 ps after detailed routing, which also sets
-  the clk_h windows of `u_phase2` and `u_phase5` (64.4 and 67.0 ps).
+  global route, spread over 27 ps after detailed routing. The clk_h
+  windows of `u_phase2` and `u_phase5` miss (64.4 and 67.0 ps), not yet
+  traced.
 - Idle power 15.1% at SS. The `ctl_take` strobes change every clk_f cycle
   while the partitions' clock is gated, and they cannot be held there
   without a change inside the partition, because the gate opens on a clk_h
