@@ -69,10 +69,13 @@ overflow (global route)                 0                0
 The clk_f pins came 60 to 73 ps earlier, with the same margin at global
 route, which now includes the 15% on the partitions' setup checks.
 
-The trunk rule matched the pins of each clock within 5 ps. On the leads too
-it moved the clk_f leads from M6 and M7 to M4, and every clk_f pin came
-12 ps later, so the rule stays on the rows, nodes and leaves (commit
-dd83a2a).
+The trunk rule matched the pins of each clock within 5 ps. With the rule on
+the lead repeaters too, every clk_f pin came 12 ps later, so the rule stays
+on the rows, nodes and leaves (commit dd83a2a). A global route of the
+release's own tree with the rule on every trunk, lead and branch net had
+moved the guides of those nets from M6 and M7 (954 and 564 um) mostly to
+M4 (M6 and M7 158 and 109 um), and from M2 and M3 (293.0 and 89.5 um) to
+19.4 and 8.6 um, with no overflow.
 
 =========================================  ===============  ===============  ===============
 pin arrival at SS, global route            no rule          every trunk net  rows, nodes, leaves
