@@ -45,7 +45,7 @@ release*, and `signoff/pending` holds the misses of main's latest runs.
 The figures below come from `release-1.0` and its sign-off and own-check
 runs, unless a row names another run. `.ci/run` passed on clean checkouts
 of 7da76ab (1,298 s), 3daeb0c (1,167 s), d054c9e (1,806 s, beside the
-release run), 0dccb8c (1,216 s, the release records), 273e4d0 (1,498 s)
+release run), 0dccb8c (1,216 s, the release records), 273e4d0 (1,498 s),
 a796e90 (1,367 s) and bf3bc72 (1,164 s).
 
 RTL freeze is declared at commit bdda5cb. Later RTL changes need a reason
