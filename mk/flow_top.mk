@@ -153,22 +153,24 @@ top-route: top-cts
 
 # Repair slew, capacitance, setup and hold on the routed database with
 # extracted parasitics, and route what changed. Threshold swaps come first,
-# then the shift-mode hold and slew cells, planned one corner a session and
-# routed incrementally. It starts from the router's own database each time,
+# then the hold, slew and clock slew cells, planned one mode and corner a
+# session and routed incrementally. It starts from the router's own database each time,
 # so it can be run again.
 TOP_ECO_CORNERS = slow typical fast
+TOP_ECO_MODES = shift func
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),\
 	  test -f $(TOP_RESULTS)/5_route_routed.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb; \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
-	  for corner in $(TOP_ECO_CORNERS); do \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_plan.tcl RUN_LOG_NAME_STEM=5_6_eco_plan_$$corner \
-	      ECO_CORNER=$$corner ECO_PYTHON=$(CHECK_PYTHON) || exit 1; \
-	  done && \
+	  for mode in $(TOP_ECO_MODES); do for corner in $(TOP_ECO_CORNERS); do \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_plan.tcl RUN_LOG_NAME_STEM=5_6_eco_plan_$${mode}_$$corner \
+	      ECO_MODE=$$mode ECO_CORNER=$$corner ECO_PYTHON=$(CHECK_PYTHON) || exit 1; \
+	  done; done && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_insert.tcl RUN_LOG_NAME_STEM=5_7_eco_insert && \
 	  grep -E '^(Before|After) repair|^ECO' $(TOP_LOGS)/5_4_eco.log $(TOP_LOGS)/5_5_eco_apply.log \
-	    $(foreach corner,$(TOP_ECO_CORNERS),$(TOP_LOGS)/5_6_eco_plan_$(corner).log) $(TOP_LOGS)/5_7_eco_insert.log && \
+	    $(foreach mode,$(TOP_ECO_MODES),$(foreach corner,$(TOP_ECO_CORNERS),$(TOP_LOGS)/5_6_eco_plan_$(mode)_$(corner).log)) \
+	    $(TOP_LOGS)/5_7_eco_insert.log && \
 	  grep 'Number of violations' $(TOP_LOGS)/5_7_eco_insert.log | tail -1 && \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco.odb)
 

@@ -44,11 +44,15 @@ proc swapped_master { master order } {
 set slower_order {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set faster_order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 
-# Take each failing path's data cells, last first, before any swap retimes
-# the paths.
+# Take the data cells of each path short of its target, last first, before
+# any swap retimes the paths. Setup is repaired to TOP_ECO_SETUP_TARGET,
+# because the hold and slew cells routed after this session cost a few ps:
+# in top-route-10 this session ended at -0.9 ps and sign-off found -3.1 ps
+# on a path that one more swap would have met.
 proc failing_paths { delay } {
+  set target [expr { $delay eq "max" ? $::env(TOP_ECO_SETUP_TARGET) : 0.0 }]
   set paths {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 300 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 300 -endpoint_path_count 1 -slack_max $target] {
     set cells {}
     foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
@@ -65,8 +69,9 @@ proc failing_paths { delay } {
   return $paths
 }
 
-# Swap one cell of each failing path a threshold step, and take the swap
-# back where it makes the other check worse than it was or below zero.
+# Swap one cell of each path short of its target a threshold step, and take
+# the swap back where it makes the other check worse than it was or below
+# zero.
 proc swap_round { delay order guard } {
   set changed 0
   set paths [failing_paths $delay]
@@ -97,7 +102,7 @@ set swaps 0
 foreach {delay order guard label} [list max $faster_order -min setup min $slower_order -max hold] {
   for { set round 1 } { $round <= $::env(TOP_ECO_ROUNDS) } { incr round } {
     lassign [swap_round $delay $order $guard] count changed
-    puts "ECO $label round $round: $count failing paths, $changed cells swapped"
+    puts "ECO $label round $round: $count paths short of the target, $changed cells swapped"
     incr swaps $changed
     if { !$changed } {
       break

@@ -4,72 +4,100 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# read the plans
+# read the plans, one a mode and corner
 set corners {slow typical fast}
 set hold {}
+set fhold {}
 set setup {}
+set func_setup {}
 set slew {}
-foreach corner $corners {
-  set stream [open $::env(RESULTS_DIR)/5_6_eco_plan_$corner.txt]
-  while { [gets $stream line] >= 0 } {
-    if { [string match #* $line] } {
-      continue
-    }
-    switch -- [lindex $line 0] {
-      hold {
-        lassign $line - name slack setup_slack
-        dict set hold $name $corner $slack
-        if { ![dict exists $setup $name] || $setup_slack < [dict get $setup $name] } {
-          dict set setup $name $setup_slack
+set clock_slew {}
+foreach mode {shift func} {
+  foreach corner $corners {
+    set stream [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt]
+    while { [gets $stream line] >= 0 } {
+      if { [string match #* $line] || [string match "  *" $line] } {
+        continue
+      }
+      switch -- [lindex $line 0] {
+        hold {
+          lassign $line - name slack setup_slack
+          dict set hold $name $corner $slack
+          if { ![dict exists $setup $name] || $setup_slack < [dict get $setup $name] } {
+            dict set setup $name $setup_slack
+          }
+        }
+        fhold {
+          lassign $line - name slack
+          dict set fhold $name $corner $slack
+        }
+        setup {
+          lassign $line - name slack
+          dict set func_setup $name $slack
+        }
+        slew - cslew {
+          lassign $line kind net driver load value pins
+          set list [expr { $kind eq "slew" ? "slew" : "clock_slew" }]
+          if { ![dict exists [set $list] $net] || $value > [lindex [dict get [set $list] $net] 2] } {
+            dict set $list $net [list $driver $load $value $corner $pins]
+          }
+        }
+        default {
+          error "unparsed plan line at $mode $corner: $line"
         }
       }
-      slew {
-        lassign $line - net driver load value pins
-        if { $pins == 2 } {
-          dict set slew $net [list $driver $load]
-        } else {
-          puts "ECO: net $net has $pins pins and is left as it is ([format %.1f $value] ps at $corner)"
-        }
-      }
-      default {
-        error "unparsed plan line at $corner: $line"
-      }
     }
+    close $stream
   }
-  close $stream
 }
 
-# Count each endpoint's cells. An endpoint short of the margin at any
+# Count each endpoint's cells. An endpoint short of its margin at any
 # corner takes as many as the corner that lacks the most needs, at that
 # corner's delay a cell, while the least setup slack that a plan gives it
-# keeps the floor.
-set margin $::env(TOP_ECO_SHIFT_HOLD_MARGIN)
+# keeps the floor. A scan endpoint's setup slack is the shift mode's; a
+# functional endpoint's is the slow corner's, and one that the slow plan
+# does not list has at least TOP_ECO_SETUP_LIST.
 set cost $::env(TOP_SCAN_HOLD_SETUP_COST)
 set floor $::env(TOP_SCAN_HOLD_SETUP_FLOOR)
 set chains {}
 set short 0
 set held 0
-dict for {name slacks} $hold {
-  set count 0
-  dict for {corner slack} $slacks {
-    set count [expr { max($count, int(ceil(($margin - $slack) / $::env(TOP_ECO_HOLD_STEP_[string toupper $corner])))) }]
+foreach {list margin label} [list hold $::env(TOP_ECO_SHIFT_HOLD_MARGIN) scan fhold $::env(TOP_ECO_FUNC_HOLD_MARGIN) functional] {
+  set listed 0
+  dict for {name slacks} [set $list] {
+    set count 0
+    dict for {corner slack} $slacks {
+      set count [expr { max($count, int(ceil(($margin - $slack) / $::env(TOP_ECO_HOLD_STEP_[string toupper $corner])))) }]
+    }
+    if { $list eq "hold" } {
+      set setup_slack [dict get $setup $name]
+    } elseif { [dict exists $func_setup $name] } {
+      set setup_slack [dict get $func_setup $name]
+    } else {
+      set setup_slack $::env(TOP_ECO_SETUP_LIST)
+    }
+    set room [expr { int(floor(($setup_slack - $floor) / $cost)) }]
+    if { $room < $count } {
+      puts "ECO: $name takes [expr { max(0, $room) }] of $count cells, for its setup slack"
+      set count $room
+      incr short
+    }
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    if { $count > 0 && ([[$db_pin getInst] isDoNotTouch] || [[$db_pin getNet] isDoNotTouch]) } {
+      puts "ECO: $name is held and takes none of its $count cells"
+      incr held
+    } elseif { $count > 0 } {
+      if { [dict exists $chains $name] } {
+        set count [expr { max($count, [dict get $chains $name]) }]
+      }
+      dict set chains $name $count
+      incr listed
+    }
   }
-  set room [expr { int(floor(([dict get $setup $name] - $floor) / $cost)) }]
-  if { $room < $count } {
-    puts "ECO: $name takes $room of $count cells, for its setup slack"
-    set count $room
-    incr short
-  }
-  set db_pin [sta::sta_to_db_pin [get_pins $name]]
-  if { $count > 0 && ([[$db_pin getInst] isDoNotTouch] || [[$db_pin getNet] isDoNotTouch]) } {
-    puts "ECO: $name is held and takes none of its $count cells"
-    incr held
-  } elseif { $count > 0 } {
-    dict set chains $name $count
-  }
+  puts "ECO: $listed $label endpoints take hold cells"
 }
 
-# the corners of every block instance, to keep a cell off a partition
+# the corners of every block instance, to keep a cell off a partition or SRAM
 set blocks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -77,7 +105,8 @@ foreach inst [$block getInsts] {
     lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc in_block { x y } {
+proc in_block { point } {
+  lassign $point x y
   foreach box $::blocks {
     lassign $box x0 y0 x1 y1
     if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
@@ -86,31 +115,111 @@ proc in_block { x y } {
   }
   return 0
 }
+
+# the centre of a pin, given by its timing name, or of a port
 proc pin_point { name } {
   set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
+proc term_point { term } {
+  set box [$term getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
 
-# Half-way along an L-shaped route between two points, horizontal leg
-# first or vertical leg first, whichever point lies outside the partitions.
-proc half_way { from to } {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set half [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 2 }]
-  set dx [expr { $x1 >= $x0 ? 1 : -1 }]
-  set dy [expr { $y1 >= $y0 ? 1 : -1 }]
-  set run_x [expr { abs($x1 - $x0) }]
-  set run_y [expr { abs($y1 - $y0) }]
-  set first [expr { $half <= $run_x ? [list [expr { $x0 + $dx * $half }] $y0] \
-    : [list $x1 [expr { $y0 + $dy * ($half - $run_x) }]] }]
-  set second [expr { $half <= $run_y ? [list $x0 [expr { $y0 + $dy * $half }]] \
-    : [list [expr { $x0 + $dx * ($half - $run_y) }] $y1] }]
-  foreach point [list $first $second] {
-    if { ![in_block {*}$point] } {
-      return $point
+# the centre of the driver of a net: a cell's output or an input port
+proc driver_point { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [term_point $iterm]
     }
   }
-  return $first
+  foreach bterm [$net getBTerms] {
+    return [term_point $bterm]
+  }
+  error "ECO: net [$net getName] has no driver"
+}
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc centre { points } {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+  }
+  return [list [expr { int($x / [llength $points]) }] [expr { int($y / [llength $points]) }]]
+}
+
+# The points at the given fractions of an L-shaped route between two
+# points, horizontal leg first or vertical leg first, whichever puts fewer
+# of them inside a partition or SRAM.
+proc route_points { from to fractions } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set run_x [expr { abs($x1 - $x0) }]
+  set run_y [expr { abs($y1 - $y0) }]
+  set dx [expr { $x1 >= $x0 ? 1 : -1 }]
+  set dy [expr { $y1 >= $y0 ? 1 : -1 }]
+  set best {}
+  set best_inside 1e9
+  foreach first {x y} {
+    set points {}
+    set inside 0
+    foreach fraction $fractions {
+      set run [expr { ($run_x + $run_y) * $fraction }]
+      if { $first eq "x" } {
+        set point [expr { $run <= $run_x ? [list [expr { int($x0 + $dx * $run) }] $y0] \
+          : [list $x1 [expr { int($y0 + $dy * ($run - $run_x)) }]] }]
+      } else {
+        set point [expr { $run <= $run_y ? [list $x0 [expr { int($y0 + $dy * $run) }]] \
+          : [list [expr { int($x0 + $dx * ($run - $run_y)) }] $y1] }]
+      }
+      incr inside [in_block $point]
+      lappend points $point
+    }
+    if { $inside < $best_inside } {
+      set best $points
+      set best_inside $inside
+    }
+  }
+  return [lmap point $best { outside $point }]
+}
+
+# a point inside a partition or SRAM moved 1 um past the block's nearest edge
+proc outside { point } {
+  lassign $point x y
+  set step [ord::microns_to_dbu 1.0]
+  foreach box $::blocks {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      set moves [list [list [expr { $x - $x0 }] [expr { $x0 - $step }] $y] [list [expr { $x1 - $x }] [expr { $x1 + $step }] $y] \
+        [list [expr { $y - $y0 }] $x [expr { $y0 - $step }]] [list [expr { $y1 - $y }] $x [expr { $y1 + $step }]]]
+      return [lrange [lindex [lsort -integer -index 0 $moves] 0] 1 2]
+    }
+  }
+  return $point
+}
+
+proc location { point } {
+  return [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+}
+
+# Split a list of {name x y} loads into groups of at most the given size,
+# halving along the longer side of their box each time.
+proc split_loads { loads size } {
+  if { [llength $loads] <= $size } {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+  set index [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_loads [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [split_loads [lrange $sorted $half end] $size]]
 }
 
 # Route incrementally from the router's own result, so that only the nets
@@ -124,28 +233,157 @@ foreach inst [$block getInsts] {
   dict set where [$inst getName] [$inst getLocation]
 }
 
+# Hold cells go in a chain in front of the endpoint, spread evenly along the
+# route from the endpoint's driver, so that no piece of the net is longer
+# than it was. In top-route-10 four cells sat at a flop's scan input with the
+# whole 257 um from the scan port's buffer in front of the first, which
+# reached 428 ps of slew there.
 set number 0
 dict for {name count} $chains {
-  lassign [pin_point $name] x y
-  for { set i 0 } { $i < $count } { incr i } {
+  set from [driver_point [[sta::sta_to_db_pin [get_pins $name]] getNet]]
+  set fractions {}
+  for { set i 1 } { $i <= $count } { incr i } {
+    lappend fractions [expr { double($i) / ($count + 1) }]
+  }
+  foreach point [route_points $from [pin_point $name] $fractions] {
     incr number
-    insert_buffer -load_pins [list $name] -buffer_cell $::env(TOP_SCAN_HOLD_CELL) \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    insert_buffer -load_pins [list $name] -buffer_cell $::env(TOP_SCAN_HOLD_CELL) -location [location $point] \
       -buffer_name eco_hold_$number -net_name eco_hold_net_$number
   }
 }
 set hold_cells $number
-dict for {net ends} $slew {
-  lassign $ends driver load
-  lassign [half_way [pin_point $driver] [pin_point $load]] x y
-  incr number
-  insert_buffer -load_pins [list $load] -buffer_cell $::env(TOP_ECO_SLEW_CELL) \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_slew_$number -net_name eco_slew_net_$number
-  puts [format "ECO: net %s split at (%.1f, %.1f)" $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+# Nets near the slew limit. A net with more loads than TOP_ECO_SLEW_FANOUT
+# is slow for its load, not its length (net9250 of top-route-10: 85 loads in
+# a box of 11 by 15 um, 32 ps at its driver, 330 ps at FF at its loads over
+# the M2 and M3 mesh), so its loads are split into groups of at most that
+# many, each behind a cell of its own at the group's centre. Otherwise the
+# worst load and every load within TOP_ECO_SLEW_GROUP of it go behind one
+# cell half-way from the driver (net9055: three loads together, 145 um from
+# their driver).
+set group_span [expr { int($::env(TOP_ECO_SLEW_GROUP) * [$block getDbUnitsPerMicron]) }]
+set split 0
+set fanout 0
+dict for {name entry} $slew {
+  lassign $entry driver worst value corner pins
+  # the loads as the timer names them, from the worst load's net
+  set worst_pin [get_pins $worst]
+  set net [[sta::sta_to_db_pin $worst_pin] getNet]
+  if { $net eq "NULL" || [$net getName] ne $name } {
+    puts "ECO: net $name no longer reaches $worst after the hold cells and is left as it is"
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $worst_pin]] {
+    if { [get_property $pin direction] eq "input" } {
+      lassign [term_point [sta::sta_to_db_pin $pin]] x y
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if { [llength [$net getBTerms]] } {
+    puts "ECO: net $name drives a port and is left as it is ([format %.1f $value] ps at $corner)"
+    continue
+  }
+  if { [llength $loads] > $::env(TOP_ECO_SLEW_FANOUT) } {
+    set groups [split_loads $loads $::env(TOP_ECO_SLEW_FANOUT)]
+    foreach group $groups {
+      incr number
+      set point [centre [lmap load $group { lrange $load 1 2 }]]
+      insert_buffer -load_pins [lmap load $group { lindex $load 0 }] -buffer_cell $::env(TOP_ECO_FANOUT_CELL) \
+        -location [location $point] -buffer_name eco_slew_$number -net_name eco_slew_net_$number
+    }
+    incr fanout
+    puts [format "ECO: net %s of %d loads split into %d groups (%.1f ps at %s)" $name [llength $loads] [llength $groups] $value $corner]
+  } else {
+    set worst_point [pin_point $worst]
+    set group {}
+    foreach load $loads {
+      if { [distance [lrange $load 1 2] $worst_point] <= $group_span } {
+        lappend group $load
+      }
+    }
+    set point [lindex [route_points [driver_point $net] [centre [lmap load $group { lrange $load 1 2 }]] {0.5}] 0]
+    incr number
+    insert_buffer -load_pins [lmap load $group { lindex $load 0 }] -buffer_cell $::env(TOP_ECO_SLEW_CELL) \
+      -location [location $point] -buffer_name eco_slew_$number -net_name eco_slew_net_$number
+    incr split
+    puts [format "ECO: net %s split at (%.1f, %.1f) for %d of its %d loads (%.1f ps at %s)" $name {*}[location $point] \
+      [llength $group] [llength $loads] $value $corner]
+  }
 }
-puts [format "ECO: %d hold cells on %d scan endpoints (%d short of setup, %d held), %d slew cells" \
-  $hold_cells [dict size $chains] $short $held [expr { $number - $hold_cells }]]
+puts [format "ECO: %d hold cells on %d endpoints (%d short of setup, %d held), %d slew cells on %d long and %d wide nets" \
+  $hold_cells [dict size $chains] $short $held [expr { $number - $hold_cells }] $split $fanout]
+
+# Clock nets over the clock slew limit at TT. Their driver goes where the
+# longer of its input wire and its longest output wire is least, along the
+# route from its own driver to the centre of its loads, if that shortens the
+# longest wire by a tenth or more. In top-route-10 a
+# leaf buffer sat 44 to 81 um from its five flops, which saw 67 ps at TT.
+set moved_clock 0
+dict for {name entry} $clock_slew {
+  lassign $entry driver worst value corner pins
+  set net [$block findNet $name]
+  set inst [$block findInst [lindex [split $driver /] 0]]
+  if { $net eq "NULL" || $inst eq "NULL" } {
+    error "ECO: clock net $name or its driver $driver not found"
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend inputs $iterm
+    }
+  }
+  if { [llength $inputs] != 1 || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] } {
+    puts "ECO: clock net $name is driven by $driver, which is not a buffer to move ([format %.1f $value] ps)"
+    continue
+  }
+  set source [driver_point [[lindex $inputs 0] getNet]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [term_point $iterm]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set here [term_point $iterm]
+    }
+  }
+  set best $here
+  set best_cost 1e12
+  set fractions {}
+  for { set i 0 } { $i <= 40 } { incr i } {
+    lappend fractions [expr { $i / 40.0 }]
+  }
+  foreach point [concat [list $here] [route_points $source [centre $sinks] $fractions]] {
+    if { [in_block $point] } {
+      continue
+    }
+    set cost [distance $source $point]
+    foreach sink $sinks {
+      set cost [expr { max($cost, [distance $point $sink]) }]
+    }
+    if { $cost < $best_cost } {
+      set best $point
+      set best_cost $cost
+    }
+  }
+  set here_cost [distance $source $here]
+  foreach sink $sinks {
+    set here_cost [expr { max($here_cost, [distance $here $sink]) }]
+  }
+  if { $best_cost < 0.9 * $here_cost } {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + [lindex $best 0] - [lindex $here 0] }] [expr { $y + [lindex $best 1] - [lindex $here 1] }]
+    $inst setPlacementStatus PLACED
+    incr moved_clock
+    puts [format "ECO: clock net %s (%.1f ps at TT): %s moved, its longest wire from %.1f to %.1f um" $name $value \
+      [$inst getName] [ord::dbu_to_microns $here_cost] [ord::dbu_to_microns $best_cost]]
+  } else {
+    puts "ECO: clock net $name ([format %.1f $value] ps at TT): no place a tenth better for [$inst getName]"
+  }
+}
+puts "ECO: $moved_clock clock buffers moved"
 
 # legalize, then take the wires off every net of a new or moved cell
 detailed_placement
@@ -172,15 +410,65 @@ foreach inst [concat $added $moved] {
     }
   }
 }
-puts "ECO: [llength $moved] placed cells moved by legalization, $stripped nets to route again"
+puts "ECO: [llength $moved] placed cells moved by legalization or for clock slew, $stripped nets to route again"
 
-# Route the nets of the router's last markers again
-# The detailed route of top-route-10 ended its last pass on one M4 spacing
-# marker between a partition's obstruction and a net that the ECO does not
-# otherwise touch.
+# Route the nets of the router's last markers again. A marker between a net
+# and a partition or SRAM also keeps that layer clear for
+# TOP_ECO_MARKER_KEEPOUT outside the block's nearest edge while the router
+# works, along the whole edge between the block's pins. The detailed route
+# of top-route-10 ended on an M4 marker 61 nm from the left edge of u_phase4,
+# whose view obstructs M4 over the whole partition, where the kit's M4
+# spacing table asks 72 nm from wide metal: the net ran up the channel on
+# the last M5 track beside the edge, and every M4 jog to that track broke
+# the rule. Rerouting the net alone met that marker and drew another 6.6 um
+# up the same edge.
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr { int($::env(TOP_ECO_MARKER_KEEPOUT) * $dbu) }]
+proc marker_keepouts { inst mx my } {
+  global keepout
+  set box [$inst getBBox]
+  # side, distance, the edge's ends, the edge's outer strip
+  set sides [list \
+    [list left [expr { abs($mx - [$box xMin]) }] [$box yMin] [$box yMax] [expr { [$box xMin] - $keepout }] [$box xMin]] \
+    [list right [expr { abs($mx - [$box xMax]) }] [$box yMin] [$box yMax] [$box xMax] [expr { [$box xMax] + $keepout }]] \
+    [list bottom [expr { abs($my - [$box yMin]) }] [$box xMin] [$box xMax] [expr { [$box yMin] - $keepout }] [$box yMin]] \
+    [list top [expr { abs($my - [$box yMax]) }] [$box xMin] [$box xMax] [$box yMax] [expr { [$box yMax] + $keepout }]]]
+  lassign [lindex [lsort -integer -index 1 $sides] 0] side - start end outer0 outer1
+  # the pins on that edge, as spans along it
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set pin [$iterm getBBox]
+    switch -- $side {
+      left { set touches [expr { [$pin xMin] <= [$box xMin] + $keepout }]; set span [list [$pin yMin] [$pin yMax]] }
+      right { set touches [expr { [$pin xMax] >= [$box xMax] - $keepout }]; set span [list [$pin yMin] [$pin yMax]] }
+      bottom { set touches [expr { [$pin yMin] <= [$box yMin] + $keepout }]; set span [list [$pin xMin] [$pin xMax]] }
+      top { set touches [expr { [$pin yMax] >= [$box yMax] - $keepout }]; set span [list [$pin xMin] [$pin xMax]] }
+    }
+    if { $touches } {
+      lappend pins $span
+    }
+  }
+  # the stretches between them
+  set boxes {}
+  set low $start
+  foreach span [concat [lsort -integer -index 0 $pins] [list [list [expr { $end + $keepout }] $end]]] {
+    set high [expr { [lindex $span 0] - $keepout }]
+    if { $high > $low } {
+      lappend boxes [expr { $side in {left right} ? [list $outer0 $low $outer1 $high] : [list $low $outer0 $high $outer1] }]
+    }
+    set low [expr { max($low, [lindex $span 1] + $keepout) }]
+  }
+  return $boxes
+}
+
 set marked {}
+set keepouts {}
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set sources {}
 foreach line [split [read $report] "\n"] {
+  if { [regexp {srcs:} $line] } {
+    set sources $line
+  }
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
@@ -191,8 +479,36 @@ foreach line [split [read $report] "\n"] {
       lappend marked $name
     }
   }
+  if { [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $line - x0 y0 x1 y1 layer_name] } {
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [[ord::get_db_tech] findLayer $layer_name] eq "NULL" } {
+        error "ECO: layer $layer_name of the router's report not found"
+      }
+      set mx [expr { ([ord::microns_to_dbu $x0] + [ord::microns_to_dbu $x1]) / 2 }]
+      set my [expr { ([ord::microns_to_dbu $y0] + [ord::microns_to_dbu $y1]) / 2 }]
+      foreach box [marker_keepouts $inst $mx $my] {
+        if { [list $name $layer_name {*}$box] ni $keepouts } {
+          lappend keepouts [list $name $layer_name {*}$box]
+        }
+      }
+    }
+  }
 }
 close $report
+set obstructions {}
+set kept {}
+foreach key $keepouts {
+  lassign $key name layer_name x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1]
+  dict incr kept "$layer_name beside $name"
+}
+dict for {where count} $kept {
+  puts "ECO: $where kept clear in $count stretches between its pins while routing"
+}
 puts "ECO: [llength $marked] nets of the router's markers to route again: [join $marked { }]"
 global_route -end_incremental
 
@@ -206,6 +522,9 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
 detailed_route {*}$arguments
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets"
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

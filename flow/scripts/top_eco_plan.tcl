@@ -1,9 +1,13 @@
 # Top routed hold and slew plan
 
-# Time one corner a session, because the SDC refers each port delay to the
-# register nearest the mean clock arrival, and that register follows the
-# corner loaded.
+# Time one mode and one corner a session, because the SDC refers each port
+# delay to the register nearest the mean clock arrival, and that register
+# follows the corner loaded.
 set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+if { $mode ni {shift func} } {
+  error "ECO plan: unknown mode $mode"
+}
 set libraries [dict get [dict create \
   slow [concat $::env(WC_NLDM_LIB_FILES) $::env(SRAM_LIB)] \
   typical [concat $::env(TC_NLDM_LIB_FILES) $::env(SRAM_LIB)] \
@@ -36,14 +40,14 @@ foreach net [$block getNets] {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_6_eco_$corner.spef
+set spef $::env(RESULTS_DIR)/5_6_eco_${mode}_$corner.spef
 write_spef $spef
 
 # Read the parasitics before the SDC, so each port delay refers to the
 # register nearest the annotated mean arrival, and again after it.
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/thetford_dpd.shift.sdc
+read_sdc $::env(PROJECT_DIR)/constraints/thetford_dpd.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -60,58 +64,95 @@ proc scan_endpoint { pin } {
   return [expr { ([$master isBlock] && [string match scan_in* $name]) || (![$master isBlock] && $name eq "SI") }]
 }
 
-# list the scan endpoints short of the margin and the long nets near the
-# slew limit for top_eco_insert.tcl
-set margin $::env(TOP_ECO_SHIFT_HOLD_MARGIN)
-set plan [open $::env(RESULTS_DIR)/5_6_eco_plan_$corner.txt w]
-puts $plan "# $corner corner, shift mode: hold endpoint, slack ps, setup slack ps / slew net, driver, load, slew ps"
+# Take every endpoint's figures before asking anything else, because a
+# later query frees the path objects.
+proc endpoint_slacks { delay bound } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound] {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $ends
+}
+
+# List for top_eco_insert.tcl the endpoints short of their hold margin, the
+# functional setup slack that bounds their hold cells, and the nets near the
+# slew limit. Shift mode lists the scan endpoints, with the shift setup slack
+# of each. Functional mode lists the other endpoints, and at the slow corner
+# every endpoint within TOP_ECO_SETUP_LIST of setup, whose slack a
+# functional hold cell would take.
+set plan [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt w]
+puts $plan "# $corner corner, $mode mode: hold or fhold endpoint, slack ps, setup slack ps / setup endpoint, slack ps /\
+  slew net, driver, load, slew ps, pins / cslew net, driver, load, slew ps"
 set count 0
 set other 0
 set worst 1e9
-# Take every endpoint's figures before asking anything else, because a
-# later query frees the path objects.
-set ends {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-  lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
-}
-foreach {name slack} $ends {
+set margin [expr { $mode eq "shift" ? $::env(TOP_ECO_SHIFT_HOLD_MARGIN) : $::env(TOP_ECO_FUNC_HOLD_MARGIN) }]
+foreach {name slack} [endpoint_slacks min $margin] {
   set pin [get_pins $name]
   set worst [expr { min($worst, $slack) }]
-  if { [scan_endpoint $pin] } {
+  if { $mode eq "shift" && [scan_endpoint $pin] } {
     puts $plan [list hold $name [format %.2f $slack] [format %.2f [get_property $pin slack_max]]]
+    incr count
+  } elseif { $mode eq "func" } {
+    puts $plan [list fhold $name [format %.2f $slack]]
     incr count
   } else {
     incr other
   }
 }
-puts [format "ECO plan %s: %d scan endpoints under %.0f ps of shift hold, %d other endpoints, worst %.1f ps" \
-  $corner $count $margin $other $worst]
-
-# Long signal nets near the slew limit, by the worst load pin of each net
-set bound [expr { [sta::max_slew_check_limit] - $::env(TOP_ECO_SLEW_MARGIN) }]
-set nets {}
-foreach pin [get_pins -quiet *] {
-  if { [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $bound } {
-    continue
+puts [format "ECO plan %s %s: %d endpoints listed under %.0f ps of hold, %d other endpoints%s" \
+  $mode $corner $count $margin $other [expr { $count + $other ? [format ", worst %.1f ps" $worst] : "" }]]
+if { $mode eq "func" && $corner eq "slow" } {
+  set count 0
+  foreach {name slack} [endpoint_slacks max $::env(TOP_ECO_SETUP_LIST)] {
+    puts $plan [list setup $name [format %.2f $slack]]
+    incr count
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+  puts [format "ECO plan %s %s: %d endpoints within %.0f ps of setup" $mode $corner $count $::env(TOP_ECO_SETUP_LIST)]
+}
+
+# Signal nets near the slew limit, by the worst load pin of each net, and
+# at the typical corner the clock nets near the clock slew limit there
+set bound [expr { [sta::max_slew_check_limit] - $::env(TOP_ECO_SLEW_MARGIN) }]
+set clock_bound [expr { $corner eq "typical" ? $::env(TOP_ECO_CLOCK_SLEW) - $::env(TOP_ECO_CLOCK_SLEW_MARGIN) : 1e9 }]
+set nets {}
+set clock_nets {}
+foreach pin [get_pins -quiet *] {
+  if { [get_property $pin direction] ne "input" } {
     continue
   }
   set slew [get_property $pin slew_max]
-  if { ![dict exists $nets [$net getName]] || $slew > [lindex [dict get $nets [$net getName]] 1] } {
-    dict set nets [$net getName] [list [get_full_name $pin] $slew]
+  if { $slew <= min($bound, $clock_bound) } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net eq "NULL" || [$net isDoNotTouch] } {
+    continue
+  }
+  if { [$net getSigType] eq "SIGNAL" && $slew > $bound } {
+    set kind nets
+  } elseif { [$net getSigType] eq "CLOCK" && $slew > $clock_bound } {
+    set kind clock_nets
+  } else {
+    continue
+  }
+  if { ![dict exists [set $kind] [$net getName]] || $slew > [lindex [dict get [set $kind] [$net getName]] 1] } {
+    dict set $kind [$net getName] [list [get_full_name $pin] $slew]
   }
 }
-dict for {name entry} $nets {
-  set net [$block findNet $name]
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+foreach {kind label} {nets slew clock_nets cslew} {
+  dict for {name entry} [set $kind] {
+    set net [$block findNet $name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
     }
+    puts $plan [list $label $name [join $drivers] [lindex $entry 0] [format %.2f [lindex $entry 1]] [llength [$net getITerms]]]
   }
-  puts $plan [list slew $name [join $drivers] [lindex $entry 0] [format %.2f [lindex $entry 1]] [llength [$net getITerms]]]
 }
-puts [format "ECO plan %s: %d signal nets within %.0f ps of the slew limit" $corner [dict size $nets] $::env(TOP_ECO_SLEW_MARGIN)]
+puts [format "ECO plan %s %s: %d signal nets within %.0f ps of the slew limit%s" \
+  $mode $corner [dict size $nets] $::env(TOP_ECO_SLEW_MARGIN) \
+  [expr { $corner eq "typical" ? [format ", %d clock nets over %.0f ps" [dict size $clock_nets] $clock_bound] : "" }]]
 close $plan

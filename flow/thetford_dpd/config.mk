@@ -156,10 +156,32 @@ export ADDITIONAL_GDS = $(PHASE_GDS)
 # cell's delay, so that a count errs high: 31 to 34, 21 to 22 and 15.5 to 16
 # ps at SS, TT and FF in the library tables with 1.5 fF a stage, and 11.4 to
 # 13.3 ps at FF on the hold buffers of the worst shift path of top-route-8.
-# A scan endpoint's setup check has a whole 100 MHz cycle. Split a two-pin
-# net near the slew limit with one BUFx4f.
+# A scan endpoint's setup check has a whole 100 MHz cycle.
 export TOP_ECO_SHIFT_HOLD_MARGIN = 20
 export TOP_ECO_HOLD_STEP_SLOW = 25
 export TOP_ECO_HOLD_STEP_TYPICAL = 16
 export TOP_ECO_HOLD_STEP_FAST = 11
 export TOP_ECO_SLEW_CELL = BUFx4f_ASAP7_75t_R
+# Swap setup paths to 10 ps: top-route-10's swap session ended at -0.9 ps,
+# and after the routed cells its sign-off found -3.1 ps.
+export TOP_ECO_SETUP_TARGET = 10
+# Pad functional endpoints to 3 ps of hold at each corner, in the same
+# cells and steps, where the slow corner's setup slack keeps the floor; the
+# slow plan lists every endpoint within 250 ps of setup. top-route-10's
+# sign-off found an SRAM address at -0.5 ps at FF behind a chain of
+# hold buffers already in the slowest flavour.
+export TOP_ECO_FUNC_HOLD_MARGIN = 3
+export TOP_ECO_SETUP_LIST = 250
+# A slew net of more than 24 loads is split into groups of at most 24, each
+# behind a BUFx4f in the fastest flavour; a net of fewer loads has its worst
+# load and those within 20 um of it split off half-way from the driver.
+export TOP_ECO_SLEW_FANOUT = 24
+export TOP_ECO_FANOUT_CELL = BUFx4f_ASAP7_75t_SL
+export TOP_ECO_SLEW_GROUP = 20
+# Move the drivers of clock nets over 55 ps at TT, 5 ps inside the 60 ps
+# that sign-off's clock check allows there.
+export TOP_ECO_CLOCK_SLEW = 60
+export TOP_ECO_CLOCK_SLEW_MARGIN = 5
+# Keep 0.1 um outside a partition's or SRAM's edge clear, between its pins,
+# where the router left a marker: the kit asks 72 nm from wide metal.
+export TOP_ECO_MARKER_KEEPOUT = 0.1
