@@ -12,7 +12,6 @@ set setup {}
 set func_setup {}
 set slew {}
 set clock_slew {}
-set pin_loads {}
 foreach mode {shift func} {
   foreach corner $corners {
     set stream [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt]
@@ -35,10 +34,6 @@ foreach mode {shift func} {
         setup {
           lassign $line - name slack
           dict set func_setup $name $slack
-        }
-        pinload {
-          lassign $line - name load slack
-          dict set pin_loads $name [list $load $slack]
         }
         slew - cslew {
           lassign $line kind net driver load value pins
@@ -258,62 +253,6 @@ dict for {name count} $chains {
 }
 set hold_cells $number
 
-# Partition outputs loaded past the budgets' output load get a buffer just
-# outside the pin that drives all their loads, where their setup slack at
-# the slow corner is TOP_ECO_PIN_SETUP_FLOOR or more, since a buffer costs
-# more than it saves on a light load; and a net to one load
-# farther than TOP_ECO_REPEATER_SPAN from that buffer gets repeaters evenly
-# along the route to the load, so that the partition's output sees about
-# the load that its timing took, and the hop between partitions no long
-# unbuffered wire. Both are low-leakage cells, because the top's idle power
-# stands at its limit.
-set span [expr { int($::env(TOP_ECO_REPEATER_SPAN) * [$block getDbUnitsPerMicron]) }]
-set pin_cells 0
-set repeaters 0
-set pin_short 0
-dict for {name entry} $pin_loads {
-  lassign $entry load slack
-  if { $slack < $::env(TOP_ECO_PIN_SETUP_FLOOR) } {
-    puts [format "ECO: partition output %s (%.1f fF) has %.1f ps of setup slack and takes no buffer" $name $load $slack]
-    incr pin_short
-    continue
-  }
-  set pin [get_pins $name]
-  set loads {}
-  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if { [get_property $other direction] eq "input" } {
-      lappend loads $other
-    }
-  }
-  if { ![llength $loads] } {
-    error "ECO: partition output $name has no load"
-  }
-  set at [outside [pin_point $name]]
-  incr number
-  insert_buffer -load_pins $loads -buffer_cell $::env(TOP_ECO_PIN_CELL) -location [location $at] \
-    -buffer_name eco_pin_$number -net_name eco_pin_net_$number
-  incr pin_cells
-  if { [llength $loads] == 1 } {
-    set end [pin_point [get_full_name [lindex $loads 0]]]
-    set count [expr { int(ceil(double([distance $at $end]) / $span)) - 1 }]
-    if { $count > 0 } {
-      set fractions {}
-      for { set i 1 } { $i <= $count } { incr i } {
-        lappend fractions [expr { double($i) / ($count + 1) }]
-      }
-      foreach point [route_points $at $end $fractions] {
-        incr number
-        insert_buffer -load_pins $loads -buffer_cell $::env(TOP_ECO_REPEATER_CELL) -location [location $point] \
-          -buffer_name eco_repeater_$number -net_name eco_repeater_net_$number
-        incr repeaters
-      }
-    }
-  }
-}
-puts [format "ECO: %d partition outputs loaded past %.0f fF buffered at the pin (%d short of setup), %d repeaters on their longer hops" \
-  $pin_cells $::env(TOP_ECO_PIN_LOAD) $pin_short $repeaters]
-set slew_first $number
-
 # Nets near the slew limit. A net with more loads than TOP_ECO_SLEW_FANOUT
 # is slow for its load, not its length (net9250 of top-route-10: 85 loads in
 # a box of 11 by 15 um, 32 ps at its driver, 330 ps at FF at its loads over
@@ -373,7 +312,7 @@ dict for {name entry} $slew {
   }
 }
 puts [format "ECO: %d hold cells on %d endpoints (%d short of setup, %d held), %d slew cells on %d long and %d wide nets" \
-  $hold_cells [dict size $chains] $short $held [expr { $number - $slew_first }] $split $fanout]
+  $hold_cells [dict size $chains] $short $held [expr { $number - $hold_cells }] $split $fanout]
 
 # Clock nets over the clock slew limit at TT. Their driver goes where the
 # longer of its input wire and its longest output wire is least, along the

@@ -82,7 +82,7 @@ proc endpoint_slacks { delay bound } {
 # functional hold cell would take.
 set plan [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt w]
 puts $plan "# $corner corner, $mode mode: hold or fhold endpoint, slack ps, setup slack ps / setup endpoint, slack ps /\
-  slew net, driver, load, slew ps, pins / cslew net, driver, load, slew ps / pinload partition output, load fF, setup slack ps"
+  slew net, driver, load, slew ps, pins / cslew net, driver, load, slew ps"
 set count 0
 set other 0
 set worst 1e9
@@ -109,35 +109,6 @@ if { $mode eq "func" && $corner eq "slow" } {
     incr count
   }
   puts [format "ECO plan %s %s: %d endpoints within %.0f ps of setup" $mode $corner $count $::env(TOP_ECO_SETUP_LIST)]
-
-  # Partition outputs whose net loads them past the budgets' output load.
-  # The partition's timing and its port budgets take TOP_ECO_PIN_LOAD on
-  # every output, and flat timing of top-route-10 found u_phase3's ring
-  # outputs 93 ps over their budget, driving 30 to 45 fF of wire to u_phase4
-  # without a top buffer.
-  set count 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::env(TOP_PARTITION_MASTER) } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
-        continue
-      }
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set ::plan_net [get_full_name [get_nets -of_objects [get_pins $name]]]
-      sta::with_output_to_variable text { report_net -digits 2 $::plan_net }
-      if { ![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text - load] } {
-        error "ECO plan: no capacitance for net $::plan_net"
-      }
-      if { $load > $::env(TOP_ECO_PIN_LOAD) } {
-        puts $plan [list pinload $name [format %.2f $load] [format %.2f [get_property [get_pins $name] slack_max]]]
-        incr count
-      }
-    }
-  }
-  puts [format "ECO plan %s %s: %d partition outputs loaded past %.0f fF" $mode $corner $count $::env(TOP_ECO_PIN_LOAD)]
 }
 
 # Signal nets near the slew limit, by the worst load pin of each net, and

@@ -182,18 +182,6 @@ export TOP_ECO_SLEW_GROUP = 20
 # that sign-off's clock check allows there.
 export TOP_ECO_CLOCK_SLEW = 60
 export TOP_ECO_CLOCK_SLEW_MARGIN = 5
-# Buffer each partition output that drives more than the 10 fF that the
-# partition's constraints load every output with, in a BUFx6f just outside
-# the pin, and repeat a hop to one load every 120 um with the same cell,
-# in the LVT flavour, which leaks a sixth of the SLVT one.
-export TOP_ECO_PIN_LOAD = 10
-# Only where 50 ps of setup slack pays for the cell: in top-route-10 the
-# outputs of u_phase0 and u_phase3 to the gather unit with 13 to 20 fF had
-# 12 to 17 ps, the ring outputs of u_phase3 with 30 to 45 fF 62 to 127 ps.
-export TOP_ECO_PIN_SETUP_FLOOR = 50
-export TOP_ECO_PIN_CELL = BUFx6f_ASAP7_75t_L
-export TOP_ECO_REPEATER_CELL = BUFx6f_ASAP7_75t_L
-export TOP_ECO_REPEATER_SPAN = 120
 # Keep 0.1 um outside a partition's or SRAM's edge clear, between its pins,
 # where the router left a marker: the kit asks 72 nm from wide metal.
 export TOP_ECO_MARKER_KEEPOUT = 0.1
