@@ -297,5 +297,15 @@ parasitics and ideal clocks.
      - -19.2 (sign-off)
      - -0.5 (sign-off, FF); flat -5.2 (func FF), -3.8 (shift FF)
      - 0
-     - 1 marker after detailed routing, routed again in the repair; not judged
-     - 191,688 die; SIGNOFF FAIL (slack, slew, TT clock slew); clk_q skew and divided-clock insertion met
+     - 1 marker after detailed routing, routed again in the repair; sign-off's routing check found 1 M4 spacing marker (``u_phase4``, ``net8473``); DRC not ended
+     - 191,688 die; SIGNOFF FAIL (slack, slew, TT clock slew, routing); clk_q skew and divided-clock insertion met
+   * - ``top-route-11``
+     - 3cac579, routed repair only, on the routed database of ``top-route-10``
+     - ``thetford_dpd``
+     - final (GDS); flow report only, no sign-off or own checks
+     - -40.8 (flow report, func SS, 14 endpoints, the ring hop from ``u_phase3`` to ``u_phase4``)
+     - -142.0 (flow report)
+     - 43.1 (flow report, SS); -5.2 (flow report, FF)
+     - 0
+     - 0 markers after the repair's route
+     - partition output buffers taken back (7636c26)

@@ -90,8 +90,11 @@ Not checked
 -----------
 
 The sign-off run's routing, DRC, mutant and record groups had not ended
-when the run was recorded, so whether the router's last marker survived the
-routed repair is not known.
+when the run was recorded. The same run later ended two of them: routing
+failed on one M4 spacing marker between ``u_phase4`` and ``net8473`` at
+(184.145, 95.340) um, which the routed repair had drawn again, and mutants
+passed (2 of 2 items, three survivors listed as before). Its DRC group had
+not ended when the run was stopped, so DRC is not judged for this run.
 The sign-off misses were not repaired by a second round of the routed
 repair. No trace of the flat setup and hold endpoints, the ring hop's
 buffering or the two clk_h windows was made beyond the check's tables.
