@@ -309,3 +309,13 @@ parasitics and ideal clocks.
      - 0
      - 0 markers after the repair's route
      - partition output buffers taken back (7636c26)
+   * - ``top-route-12``
+     - 7636c26, routed repair only, on the routed database of ``top-route-10``
+     - ``thetford_dpd``
+     - final (GDS); whole sign-off run; own checks
+     - +15.4 (sign-off, func SS); flat -15.6
+     - 0.0 (sign-off)
+     - +1.2 (sign-off, FF); flat -4.2 (func FF), -2.7 (shift FF)
+     - 0
+     - 0 markers after the repair's route
+     - 191,688 die; SIGNOFF PASS (30 groups); own checks miss flat timing, clk_f insertion, three crossing windows, idle power

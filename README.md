@@ -95,7 +95,7 @@ shift mode (the top's sign-off run of `release-1.0`: 16 of 16 bench runs,
 ## Since the release
 
 The table above stands for the release. Main has moved on, and its
-`make signoff` now builds the runs below, whose top does not pass sign-off.
+`make signoff` now builds the runs below.
 
 The partition was rebuilt and signed off again as `phase-signoff-4`
 (SIGNOFF PASS, 28 groups, setup +15.4 ps, hold +7.48 ps; own checks pass).
@@ -109,45 +109,65 @@ drive its clock pins with that leaf cell.
 The top was rebuilt on that partition as `top-route-10`, with one lead
 buffer behind each clock-unit cell, a layer-assignment rule on the trunk
 rows, and a 15% derate on the partitions' setup checks in the flow (changes
-judged at global route in `top-cts-6`). Its own checks, against the release:
+judged at global route in `top-cts-6`). Its sign-off missed setup by 3.1 ps,
+hold by 0.5 ps, slew at 5 pins, clock slew at 3 pins at TT and the router's
+rules at one M4 marker beside `u_phase4`.
 
-| target | limit | `release-1.0` | `top-route-10` |
-|---|---|---|---|
-| top setup, sign-off | met | +15.3 ps | -3.1 ps (11 endpoints) |
-| top hold, sign-off | met | +14.1 ps | -0.5 ps (2 endpoints, FF) |
-| top slew, sign-off | 320 ps | met | 5 pins over at SS, worst 428.2 ps |
-| flat setup, own check | met | -19.8 ps | -15.5 ps |
-| flat hold, own check | met | -32.5 / -48.7 ps | -5.2 / -3.8 ps (func / shift, FF) |
-| partition budget groups | none missed | 11 | 7 |
-| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 95.6 / 75.9 / 63.1 ps |
-| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 622.7 / 570.6 / 598.8 ps |
-| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 67.0 ps (u_phase5 clk_h), 64.4 ps (u_phase2 clk_h), 62.2 ps (top clk_q) |
-| idle power, top, SS | 15% | 15.4% | 15.1% |
+`top-route-12` ran a second routed repair (fb2624a) on the routed database of
+`top-route-10`: setup swapped to 10 ps, hold cells for functional endpoints
+from one-mode plans, hold chains spread along their route, slew nets split by
+load group or fanout, a clock leaf driver moved toward its flops, and the
+layer of the router's marker kept clear beside the partition's edge while
+the repair routes. `top-route-11` had added buffers at 359 partition outputs
+to the same stage and lost 103 ps on the ring hop from `u_phase3` to
+`u_phase4`; they were taken back (7636c26). Figures of `top-route-12` and its
+own checks, against the release and `top-route-10`:
 
-The top's sign-off run of `top-route-10` was recorded before its routing,
-DRC and mutant groups had ended, so those three are not judged for it. Every
-other group passed, bench 16 of 16, LVS, equivalence and the static drop
-among them. Scan shift passes through all 17 chains, and SLVT (15.2% top)
-and utilization pass.
+| target | limit | `release-1.0` | `top-route-10` | `top-route-12` |
+|---|---|---|---|---|
+| top setup, sign-off | met | +15.3 ps | -3.1 ps (11 endpoints) | +15.4 ps |
+| top hold, sign-off | met | +14.1 ps | -0.5 ps (2 endpoints, FF) | +1.2 ps (FF) |
+| top slew, sign-off | 320 ps | met | 5 pins over at SS, worst 428.2 ps | worst 298.4 ps |
+| clock slew at TT, sign-off | 60 ps | met | 67.1 ps (3 pins) | met (clocks 22 of 22) |
+| router's rules, sign-off | met | met | 1 M4 marker | met (routing 5 of 5) |
+| flat setup, own check | met | -19.8 ps | -15.5 ps | -15.6 ps |
+| flat hold, own check | met | -32.5 / -48.7 ps | -5.2 / -3.8 ps | -4.2 / -2.7 ps (func / shift, FF) |
+| partition budget groups | none missed | 11 | 7 | 7 |
+| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 95.6 / 75.9 / 63.1 ps | 96.3 / 75.9 / 63.7 ps |
+| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 622.7 / 570.6 / 598.8 ps | 622.7 / 570.6 / 599.4 ps |
+| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 67.0, 64.4, 62.2 ps | 67.0 ps (u_phase5 clk_h; 67.5 ps at FF), 64.3 ps (u_phase2 clk_h), 62.9 ps (top clk_q) |
+| idle power, top, SS | 15% | 15.4% | 15.1% | 15.1% |
+
+The top's sign-off run on `top-route-12` ended `SIGNOFF PASS thetford_dpd:
+30 passed; not applicable: frozen, antenna, rebuilt, faults` (DRC, LVS, the
+router's rules, the static drop of 1.35%, bench 16 of 16, equivalence and
+the record among them), with the partition of `phase-signoff-4` also at
+SIGNOFF PASS, so main's two levels are signed off by `signoff`. The own
+checks still miss flat timing, clk_f insertion, three crossing windows and
+idle power (table above, *Open items*). Scan shift passes through all 17
+chains, and SLVT (15.1% top) and utilization pass. `.ci/run` passed on a clean checkout of a239159
+(22 min, beside the routed repair of `top-route-12`).
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-10`, `phase-signoff-4` and *top-route-8 traced* give the causes.
+`top-route-12`, `top-route-11`, `phase-signoff-4` and *top-route-8 traced*
+give the causes.
 
-- Top sign-off on `top-route-10`: setup -3.1 ps (`u_gather`), hold -0.5 ps
-  (an SRAM address), 5 pins over the slew limit, 3 clock pins over 60 ps at
-  TT. The routed repair left them, and it was not run a second time.
-- Flat timing: setup -15.5 ps, and the ring hop from `u_phase3` to
-  `u_phase4` still misses with the flow's 15% derate on the partitions'
-  setup checks (not traced); hold -5.2 ps at FF; 7 budget groups.
+- Flat timing: setup -15.6 ps and the ring hop from `u_phase3` to `u_phase4`
+  (ring_out 742.9 against 650 ps, ring_in 280.9 against 180 ps); hold -4.2
+  ps at FF; 7 budget groups. The hop's nets drive 30 to 45 fF of top wire
+  with no top cell; buffering them in the routed repair made the hop slower
+  (`top-route-11`), and the flow's 15% derate on the partitions' setup checks
+  did not get them buffered at placement.
 - The partition's Liberty views carry no derate and no input slew on their
-  setup checks. The top's flow now adds 15% to them, sign-off reads them as
-  they are.
+  setup checks. The top's flow adds 15% to them, sign-off reads them as
+  they are; the flow's final report times the ring hop at -0.9 ps where
+  sign-off passes it, not traced.
 - clk_f insertion 622.7 ps. The clk_f pins, within 5 ps of each other at
   global route, spread over 27 ps after detailed routing. The clk_h
-  windows of `u_phase2` and `u_phase5` miss (64.4 and 67.0 ps), not yet
-  traced.
+  windows of `u_phase2` and `u_phase5` miss (64.3 and 67.0 ps) and the
+  top's clk_q window (62.9 ps), not yet traced.
 - Idle power 15.1% at SS. The `ctl_take` strobes change every clk_f cycle
   while the partitions' clock is gated, and they cannot be held there
   without a change inside the partition, because the gate opens on a clk_h
@@ -155,12 +175,9 @@ Every miss stands in `signoff/pending` with its figure; the records of
   phase of that cycle.
 - The flow's tree-stage shift repair and stage reports still read the
   platform's clock gate views.
-- The hand-off manifest now takes the commit and tree state from the start
-  of the hand-off (the release's manifest marked every file `dirty`); no
+- The hand-off manifest takes the commit and tree state from the start of
+  the hand-off (the release's manifest marked every file `dirty`); no
   hand-off has run since. The top's pins stand interleaved along the edges.
-- The routed repair stage of `top-route-10` ran with a script committed
-  while it ran, so its hash predates the script and the next `make` runs
-  that stage again.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
