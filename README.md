@@ -176,8 +176,14 @@ give the causes.
 - The flow's tree-stage shift repair and stage reports still read the
   platform's clock gate views.
 - The hand-off manifest takes the commit and tree state from the start of
-  the hand-off (the release's manifest marked every file `dirty`); no
-  hand-off has run since. The top's pins stand interleaved along the edges.
+  the hand-off (the release's manifest marked every file `dirty`). `make
+  handoff` ran on `top-route-12` and `phase-signoff-4` at commit 19fade7 into
+  a scratch folder, with its pin document written outside the repository:
+  its four read-back sessions timed the handed-off files (top, functional
+  mode: setup +15.4 ps, hold +1.2 ps over all corners), and the manifest
+  lists 23 files at 19fade7, none dirty, 0 changed paths. `doc/pins.rst` and the
+  integration guide still describe the hand-off of `release-1.0`. The top's
+  pins stand interleaved along the edges.
 - The cell count is about twice the plan's estimate (see `runs/size.rst`).
 
 ## Layout of the repository
