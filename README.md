@@ -145,8 +145,9 @@ the record among them), with the partition of `phase-signoff-4` also at
 SIGNOFF PASS, so main's two levels are signed off by `signoff`. The own
 checks still miss flat timing, clk_f insertion, three crossing windows and
 idle power (table above, *Open items*). Scan shift passes through all 17
-chains, and SLVT (15.1% top) and utilization pass. `.ci/run` passed on a clean checkout of a239159
-(22 min, beside the routed repair of `top-route-12`).
+chains, and SLVT (15.1% top) and utilization pass. `.ci/run` passed on clean checkouts of a239159
+(22 min, beside the routed repair of `top-route-12`) and 19fade7 (21 min,
+beside `make handoff`).
 
 ## Open items
 
