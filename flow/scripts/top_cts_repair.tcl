@@ -75,27 +75,36 @@ proc clock_mean { clock { corners "" } } {
   return [mean $values]
 }
 
-# Put buffers ahead of a load pin until a measure reaches a goal in ps. The
-# first buffer gives the step, from which the rest are counted.
+# Put buffers ahead of a load pin until a measure reaches a goal in ps:
+# TOP_PAD_CELL while more than one of its steps is missing, then
+# TOP_PAD_FINE_CELL to within TOP_PAD_TOLERANCE. The first buffer of each
+# kind gives its step, from which the rest are counted. The pads switch in
+# idle wherever their tree runs: at SS a BUFx2 in SLVT gives 16.2 ps for
+# 0.50 uW of idle power and in RVT 25.5 ps for 0.31 uW
+# (top-route-12), so the slow cell takes the bulk of each delay.
 proc pad { pin_name goal measure } {
   set now [{*}$measure]
-  set step 15.0
   set count 0
-  while { $goal - $now > $::env(TOP_PAD_TOLERANCE) && $count < $::env(TOP_PAD_MOST) } {
-    set number [expr { $count ? max(1, int(($goal - $now) / $step)) : 1 }]
-    set number [expr { min($number, $::env(TOP_PAD_MOST) - $count) }]
-    for { set index 0 } { $index < $number } { incr index } {
-      set pin [sta::sta_to_db_pin [get_pins $pin_name]]
-      set box [$pin getBBox]
-      insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $pin_name] \
-        -buffer_cell $::env(TOP_PAD_CELL) -buffer_name clock_pad_[incr ::pad_count] \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  foreach {cell step stop} [list $::env(TOP_PAD_CELL) $::env(TOP_PAD_STEP) $::env(TOP_PAD_STEP) \
+      $::env(TOP_PAD_FINE_CELL) 15.0 $::env(TOP_PAD_TOLERANCE)] {
+    set placed 0
+    while { $goal - $now > $stop && $count < $::env(TOP_PAD_MOST) } {
+      set number [expr { $placed ? max(1, int(($goal - $now) / $step)) : 1 }]
+      set number [expr { min($number, $::env(TOP_PAD_MOST) - $count) }]
+      for { set index 0 } { $index < $number } { incr index } {
+        set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+        set box [$pin getBBox]
+        insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $pin_name] \
+          -buffer_cell $cell -buffer_name clock_pad_[incr ::pad_count] \
+          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      }
+      estimate_parasitics -placement
+      set later [{*}$measure]
+      set step [expr { max(2.0, ($later - $now) / $number) }]
+      set now $later
+      incr count $number
+      incr placed $number
     }
-    estimate_parasitics -placement
-    set later [{*}$measure]
-    set step [expr { max(2.0, ($later - $now) / $number) }]
-    set now $later
-    incr count $number
   }
   return [list $count $now]
 }
