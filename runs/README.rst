@@ -342,10 +342,10 @@ parasitics and ideal clocks.
    * - ``top-route-14``
      - bae7dd9, routed repair only, on the routed database of ``top-route-10``, in a work folder of its own
      - ``thetford_dpd``
-     - final (GDS); whole sign-off run in that folder; own checks
+     - final (GDS); whole sign-off runs in that folder and in the main work folder; own checks
      - +31.1 (sign-off, func SS); flat +19.4
      - 0.0 (sign-off)
      - +2.4 (sign-off, FF); flat +2.4 (func and shift, FF)
      - 0
      - 0 markers after the repair's route
-     - 191,688 die; 28 groups passed, levels failed for want of the partition's run in that folder (passed with ``--only lock,levels`` in the main work folder); own checks miss clk_f insertion (601.5 ps), the top's clk_q window, idle power and 4 budget groups
+     - 191,688 die; SIGNOFF PASS (30 groups) in the main work folder; in its own folder 28 groups passed and levels failed for want of the partition's run there; own checks miss clk_f insertion (601.5 ps), the top's clk_q window, idle power and 4 budget groups

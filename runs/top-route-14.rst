@@ -90,6 +90,26 @@ lock was not compared. With this database in the main work folder, beside
 --only lock,levels`` ended ``PASS lock 2 of 2``, ``PASS levels 1 of 1``. A
 whole sign-off run in the main work folder was started after that.
 
+That run, ``signoff run signoff/thetford_dpd.toml -j 7 --out
+build/signoff/thetford_dpd`` in the main work folder beside
+``phase-signoff-4``'s passing run, took 45 min (DRC 2,719 s) and ended::
+
+    PASS  slack        36 of 36 items passed, 51 s
+    PASS  clocks       22 of 22 items passed, 234 s
+    PASS  lvs          7 of 7 items passed, 584 s
+    PASS  ir           2 of 2 items passed, 680 s
+    PASS  routing      5 of 5 items passed, 989 s
+    PASS  mutants      2 of 2 items passed, 1262 s
+    PASS  drc          3 of 3 items passed, 2719 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... setup_slack_ns=0.031087 hold_slack_ns=0.002375 timed_endpoints=13204 ...
+    SIGNOFF PASS thetford_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The run's report lists the 41 files it read with their SHA-256 sums; each
+equals the file of commit 92715cc and of this run's build folder, so the
+verdict stands for that commit. ``top-route-14`` is signed off.
+
 Own checks
 ----------
 

@@ -146,16 +146,16 @@ M4 up in a global-route pass of their own, and pads functional endpoints to
 | idle power, top, SS | 15% | 15.4% | 15.1% | 15.2% |
 | scan shift, 17 chains | pass | pass | pass | pass |
 
-`top-route-14`'s sign-off run, made in a checkout and work folder of its
-own, passed 28 groups (slack, clocks, electrical, routing, DRC, LVS, static
-drop 1.35%, bench 16 of 16, gate-level simulation, equivalence, mutants,
-record) and failed levels, because that folder held no passing run of the
-partition; with the database in the main work folder, beside
-`phase-signoff-4`'s passing run, `--only lock,levels` passed both. A whole
-sign-off run of `top-route-14` in the main work folder had not ended when
-this was written. `top-route-12` ended `SIGNOFF PASS thetford_dpd: 30
-passed`. The partition stays at SIGNOFF PASS (`phase-signoff-4`). SLVT
-(15.2% top) and utilization pass.
+`top-route-14` is signed off: `signoff run signoff/thetford_dpd.toml` in
+the main work folder, beside `phase-signoff-4`'s passing run, ended
+`SIGNOFF PASS thetford_dpd: 30 passed` (slack, clocks, electrical, routing,
+DRC, LVS, static drop 1.35%, bench 16 of 16, gate-level simulation,
+equivalence, mutants, levels, record). The 41 files that its report lists
+carry the SHA-256 sums of commit 92715cc's files and of that run's build.
+An earlier run in a checkout and work folder of its own passed 28 groups
+and failed levels, for want of the partition's run in that folder. The
+partition stays at SIGNOFF PASS (`phase-signoff-4`). SLVT (15.2% top) and
+utilization pass.
 
 `top-cts-7` judged at global route a padding of the top's trees in RVT with
 an SLVT finish: 319 pads for 474, no overflow, clk_f setup +18.1 ps; it is
