@@ -13,6 +13,7 @@ set func_setup {}
 set slew {}
 set clock_slew {}
 set late_pins {}
+set crossing_flops {}
 foreach mode {shift func} {
   foreach corner $corners {
     set stream [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt]
@@ -40,6 +41,11 @@ foreach mode {shift func} {
           # a late partition clock pin: its leaf moves like a slow clock net's driver
           lassign $line - net driver pin value
           dict set late_pins $net [list $driver $pin $value]
+        }
+        xflop {
+          # a top flop at a crossing of clk_f and a divided clock
+          lassign $line - name divided clock role arrival hold_slack setup_slack
+          dict set crossing_flops $corner $name $divided [list $clock $role $arrival $hold_slack $setup_slack]
         }
         slew - cslew {
           lassign $line kind net driver load value pins
@@ -445,6 +451,82 @@ dict for {name count} $chains {
 }
 set hold_cells $number
 
+# Crossing windows: the top's clk_f flops at a crossing with a divided clock
+# that the slow plan found more than TOP_ECO_WINDOW ahead of that crossing's
+# latest flop take pads of TOP_ECO_WINDOW_CELL in front of their clock pin,
+# at TOP_ECO_WINDOW_STEP ps a pad, up to no later than that latest flop.
+# Each pad costs the flop's hold slack at its data inputs and setup slack at
+# its outputs; every plan's slack must keep TOP_ECO_FUNC_HOLD_MARGIN and
+# TOP_ECO_SETUP_TARGET after TOP_ECO_WINDOW_COST_<corner> ps a pad, or the
+# flop takes fewer.
+if { ![dict exists $crossing_flops slow] } {
+  error "ECO: the slow plan lists no crossing flop"
+}
+set latest {}
+dict for {name groups} [dict get $crossing_flops slow] {
+  dict for {divided entry} $groups {
+    set arrival [lindex $entry 2]
+    if { ![dict exists $latest $divided] || $arrival > [dict get $latest $divided] } {
+      dict set latest $divided $arrival
+    }
+  }
+}
+set window_pads 0
+set window_flops 0
+dict for {name groups} [dict get $crossing_flops slow] {
+  set need 0.0
+  set room 1e9
+  dict for {divided entry} $groups {
+    lassign $entry clock role arrival
+    if { $clock ne "clk_f" } {
+      set room -1
+      break
+    }
+    set need [expr { max($need, [dict get $latest $divided] - $::env(TOP_ECO_WINDOW) - $arrival) }]
+    set room [expr { min($room, [dict get $latest $divided] - $arrival) }]
+  }
+  if { $room < 0 || $need <= 0 } {
+    continue
+  }
+  set count [expr { int(ceil($need / $::env(TOP_ECO_WINDOW_STEP))) }]
+  set count [expr { min($count, int(floor($room / $::env(TOP_ECO_WINDOW_STEP)))) }]
+  dict for {corner flops} $crossing_flops {
+    if { ![dict exists $flops $name] } {
+      error "ECO: crossing flop $name is in the slow plan but not in the $corner plan"
+    }
+    set cost $::env(TOP_ECO_WINDOW_COST_[string toupper $corner])
+    foreach entry [dict values [dict get $flops $name]] {
+      lassign $entry - - - hold_slack setup_slack
+      set count [expr { min($count, int(floor(($hold_slack - $::env(TOP_ECO_FUNC_HOLD_MARGIN)) / $cost))) }]
+      if { $corner eq "slow" } {
+        set count [expr { min($count, int(floor(($setup_slack - $::env(TOP_ECO_SETUP_TARGET)) / $cost))) }]
+      }
+    }
+  }
+  if { $count <= 0 } {
+    puts [format "ECO: crossing flop %s is %.1f ps early, and its slack leaves no room for a pad" $name $need]
+    continue
+  }
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set point [location [term_point $iterm]]
+  for { set index 0 } { $index < $count } { incr index } {
+    incr number
+    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $::env(TOP_ECO_WINDOW_CELL) -location $point \
+      -buffer_name eco_window_$number -net_name eco_window_net_$number
+    # the new net from the pad to the flop, as the tree's nets are held
+    [[$inst findITerm CLK] getNet] setDoNotTouch $touch
+  }
+  $net setDoNotTouch $touch
+  incr window_pads $count
+  incr window_flops
+  puts [format "ECO: crossing flop %s, %.1f ps early at SS, takes %d pads" $name $need $count]
+}
+puts "ECO: $window_pads window pads on $window_flops crossing flops"
+
 # Nets near the slew limit. A net with more loads than TOP_ECO_SLEW_FANOUT
 # is slow for its load, not its length (net9250 of top-route-10: 85 loads in
 # a box of 11 by 15 um, 32 ps at its driver, 330 ps at FF at its loads over
@@ -504,7 +586,7 @@ dict for {name entry} $slew {
   }
 }
 puts [format "ECO: %d hold cells on %d endpoints (%d short of setup, %d held), %d slew cells on %d long and %d wide nets" \
-  $hold_cells [dict size $chains] $short $held [expr { $number - $hold_cells }] $split $fanout]
+  $hold_cells [dict size $chains] $short $held [expr { $number - $hold_cells - $window_pads }] $split $fanout]
 
 legalize_and_strip $where $number
 

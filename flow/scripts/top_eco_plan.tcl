@@ -83,7 +83,8 @@ proc endpoint_slacks { delay bound } {
 set plan [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt w]
 puts $plan "# $corner corner, $mode mode: hold or fhold endpoint, slack ps, setup slack ps / setup endpoint, slack ps /\
   slew net, driver, load, slew ps, pins / cslew net, driver, load, slew ps /\
-  cpin net, driver, partition pin, ps after the earliest pin"
+  cpin net, driver, partition pin, ps after the earliest pin /\
+  xflop top flop, divided clock, its clock, launch or capture, mean clock arrival ps, hold slack ps, setup slack ps"
 set count 0
 set other 0
 set worst 1e9
@@ -160,6 +161,83 @@ if { $mode eq "func" && $corner eq "slow" } {
     puts [format "ECO plan %s %s: %d of %d %s partition pins over %.0f ps after the earliest (%.1f ps)" \
       $mode $corner $late [dict size $leaves] $clock $::env(TOP_ECO_PIN_SKEW) $earliest]
   }
+}
+
+# In the functional mode at every corner, the top's own flops that launch
+# or capture a timed path between clk_f and a divided clock of
+# TOP_ECO_WINDOW_CLOCKS, with the mean of the early and late arrival at the
+# clock pin, the least hold slack at a data input and the least setup slack
+# at an output. The crossing window of each divided clock runs from the
+# earliest to the latest of these arrivals, as the own window check takes
+# it. In top-route-14 the top's clk_q window was 62.9 ps at SS, from
+# u_gather.delay_b_f[1] (clk_f, capturing, 483.6 ps) to u_clock.drain_open
+# (clk_f, launching, 546.5 ps): the routed wires had left the capturing
+# flops' clk_f lead some 55 ps ahead of the clock unit's.
+proc register_clock_pin { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || !([string match *DFF* [$master getName]] || [string match SDF* [$master getName]]) } {
+    return ""
+  }
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    return ""
+  }
+  return [$inst getName]/CLK
+}
+proc pin_slack { inst direction kind } {
+  set least 1e9
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { [$iterm getNet] eq "NULL" || $name eq "CLK" || [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { ($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal]) } {
+      set slack [get_property [get_pins [$inst getName]/$name] $kind]
+      if { [string is double -strict $slack] } {
+        set least [expr { min($least, $slack) }]
+      }
+    }
+  }
+  return $least
+}
+if { $mode eq "func" } {
+  set crossing {}
+  foreach divided $::env(TOP_ECO_WINDOW_CLOCKS) {
+    foreach {from to role clock} [list $divided clk_f capture clk_f clk_f $divided launch clk_f \
+        $divided clk_f launch $divided clk_f $divided capture $divided] {
+      foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+          -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set pin [get_property $path [expr { $role eq "launch" ? "startpoint" : "endpoint" }]]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if { $db_pin eq "NULL" } {
+          continue
+        }
+        dict set crossing [list [[$db_pin getInst] getName] $divided] [list $role $clock]
+      }
+    }
+  }
+  set count 0
+  dict for {key entry} $crossing {
+    lassign $key name divided
+    lassign $entry role clock
+    set inst [$block findInst $name]
+    set clock_pin [register_clock_pin $inst]
+    if { $clock_pin eq "" } {
+      continue
+    }
+    set late [get_property [get_pins $clock_pin] arrival_max_rise]
+    set early [get_property [get_pins $clock_pin] arrival_min_rise]
+    if { ![string is double -strict $late] || ![string is double -strict $early] } {
+      error "ECO plan: no clock arrival at $clock_pin"
+    }
+    puts $plan [list xflop $name $divided $clock $role [format %.2f [expr { ($early + $late) / 2.0 }]] \
+      [format %.2f [pin_slack $inst input slack_min]] [format %.2f [pin_slack $inst output slack_max]]]
+    incr count
+  }
+  if { $count == 0 } {
+    error "ECO plan: no top flop launches or captures a path between clk_f and $::env(TOP_ECO_WINDOW_CLOCKS)"
+  }
+  puts [format "ECO plan %s %s: %d top crossing flops of clk_f and %s" $mode $corner $count $::env(TOP_ECO_WINDOW_CLOCKS)]
 }
 
 # Signal nets near the slew limit, by the worst load pin of each net, and

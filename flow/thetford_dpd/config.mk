@@ -203,3 +203,19 @@ export TOP_ECO_HOP_SPAN = 80
 export TOP_ECO_HOP_CELL = BUFx6f_ASAP7_75t_SL
 # Route the repair's nets on M4 and up.
 export TOP_ECO_MIN_LAYER = M4
+# Pad the top's clk_f flops at a crossing with clk_h or clk_q that arrive
+# more than 50 ps ahead of that crossing's latest flop at SS, one BUFx2 of
+# some 15 ps a step, which the own check's 60 ps window then holds with room
+# for the routing of the pads. In top-route-14 the capturing flops
+# u_gather.delay_*_f came 55 to 63 ps ahead of u_clock.drain_open. Each pad
+# is charged at most 20, 14 and 10 ps at SS, TT and FF against the flop's
+# functional hold and setup slack. In shift mode the repair has padded each
+# scan endpoint to 20 ps of hold, so a pad of at most 10 ps at FF leaves it
+# 10 ps or more.
+export TOP_ECO_WINDOW_CLOCKS = clk_h clk_q
+export TOP_ECO_WINDOW = 50
+export TOP_ECO_WINDOW_CELL = BUFx2_ASAP7_75t_SL
+export TOP_ECO_WINDOW_STEP = 15
+export TOP_ECO_WINDOW_COST_SLOW = 20
+export TOP_ECO_WINDOW_COST_TYPICAL = 14
+export TOP_ECO_WINDOW_COST_FAST = 10
