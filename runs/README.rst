@@ -349,3 +349,13 @@ parasitics and ideal clocks.
      - 0
      - 0 markers after the repair's route
      - 191,688 die; SIGNOFF PASS (30 groups) in the main work folder; in its own folder 28 groups passed and levels failed for want of the partition's run there; own checks miss clk_f insertion (601.5 ps), the top's clk_q window, idle power and 4 budget groups
+   * - ``top-cts-8``
+     - dae0e76 with the clk_f trunk offset (committed after it), on the placement of ``top-route-10``, in a work folder of its own
+     - ``thetford_dpd``
+     - global route with its repair and report, stopped
+     - +3.7 (clk_f, global route)
+     - 0.0
+     - +19.2 (clk_f, FF, global route)
+     - 0
+     - not run
+     - partition clk_f pins 15.0 ps earlier at SS and 8.8 ps at FF than in ``top-route-15``'s global route, divided clocks within 0.8 ps; not routed in detail

@@ -162,11 +162,34 @@ proc match_pin { root } {
 # the latest: clk_f at its mux's main input, the others at their roots. The
 # gate's path to clk_f is slower than the dividers' at SS and faster at FF,
 # so the means of both corners are matched, which leaves the two corners'
-# offsets equal and opposite.
+# offsets equal and opposite. A clock of TOP_TRUNK_OFFSETS aims that many
+# ps from the others' common mean.
+proc trunk_offset { clock } {
+  foreach {name offset} $::env(TOP_TRUNK_OFFSETS) {
+    if { $name eq $clock } {
+      return $offset
+    }
+  }
+  return 0.0
+}
+# The goal comes from the trunks without pads of their own, because a
+# padded trunk lies up to one pad's step past its goal. Aiming the others at
+# that would move every clock later once for each time the trunks are
+# aligned.
+set ::trunk_pads {}
 proc align_trunks { } {
-  set goal 0.0
+  set goal -1e9
+  set free {}
   foreach clock $::env(TOP_PARTITION_CLOCKS) {
-    set goal [expr { max($goal, [clock_mean $clock $::env(CORNERS)]) }]
+    if { ![dict exists $::trunk_pads $clock] || [dict get $::trunk_pads $clock] == 0 } {
+      lappend free $clock
+    }
+  }
+  if { ![llength $free] } {
+    set free $::env(TOP_PARTITION_CLOCKS)
+  }
+  foreach clock $free {
+    set goal [expr { max($goal, [clock_mean $clock $::env(CORNERS)] - [trunk_offset $clock]) }]
   }
   foreach entry $::clock_roots {
     lassign $entry kind name inst
@@ -185,12 +208,14 @@ proc align_trunks { } {
       $net setDoNotTouch 0
       set pin [$mux getName]/A1
     }
-    lassign [pad $pin $goal [list clock_mean $name $::env(CORNERS)]] count now
+    set target [expr { $goal + [trunk_offset $name] }]
+    lassign [pad $pin $target [list clock_mean $name $::env(CORNERS)]] count now
+    dict incr ::trunk_pads $name $count
     if { $main ne "" } {
       $mux setDoNotTouch [lindex $held 0]
       $net setDoNotTouch [lindex $held 1]
     }
-    puts [format "Trunk %s: %d pads at %s, mean of corners %.1f ps against %.1f ps" $name $count $pin $now $goal]
+    puts [format "Trunk %s: %d pads at %s, mean of corners %.1f ps against %.1f ps" $name $count $pin $now $target]
   }
 }
 align_trunks

@@ -114,6 +114,14 @@ export TOP_PAD_TOLERANCE = 5
 export TOP_PAD_MOST = 40
 export TOP_PAD_HOLDBACK = 40
 export TOP_CLUSTER_SPAN = 125
+# Aim the clk_f trunk 15 ps, as a mean of SS and FF, ahead of the divided
+# clocks at the partition pins. In top-route-14 every partition's clk_f
+# flops at a crossing arrived after its clk_h and clk_q flops at both
+# corners (windows up to 54.7 ps at SS and 59.0 ps at FF, the clk_f flop
+# latest), and the clk_f insertion missed 595 ps by 6.5 ps. Moved 20 ps
+# earlier at SS and 10 ps at FF, the partitions' windows of those arrivals
+# stay within 39.4 and 49.0 ps.
+export TOP_TRUNK_OFFSETS = clk_f -15
 
 # timing repair
 # Repair slew to 30% and capacitance to 20% inside their limits, because
