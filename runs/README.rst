@@ -359,3 +359,13 @@ parasitics and ideal clocks.
      - 0
      - not run
      - partition clk_f pins 15.0 ps earlier at SS and 8.8 ps at FF than in ``top-route-15``'s global route, divided clocks within 0.8 ps; not routed in detail
+   * - ``top-route-15``
+     - 8f101d3 (tree, route), routed repair and later stages from dae0e76, in the main work folder
+     - ``thetford_dpd``
+     - final (GDS); sign-off; own checks
+     - +13.1 (sign-off, func SS); flat +13.1
+     - 0.0 (sign-off)
+     - +8.1 (sign-off); flat -6.9 (func, FF) and -4.9 (shift, FF) at DAC output ports
+     - 0
+     - 0 markers after the repair's route
+     - 191,688 die; SIGNOFF PASS (30 groups); idle 14.6% and every crossing window met; own checks miss clk_f insertion (605.6 ps), clk_f skew at FF (102.3 ps), flat hold at FF and 9 budget groups

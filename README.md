@@ -131,35 +131,49 @@ still missed flat. `top-route-14` (4002368, bae7dd9) adds a repeater
 half-way on each partition hop longer than 80 um (36 nets of the hop from
 `u_phase3` to `u_phase4`), routes the repeaters and moved clock cells from
 M4 up in a global-route pass of their own, and pads functional endpoints to
-8 ps of hold. Figures of main's latest runs, against the release:
+8 ps of hold.
 
-| target | limit | `release-1.0` | `top-route-12` | `top-route-14` |
+`top-route-15` is main's latest complete top run: the tree of `top-cts-7`,
+whose clock pads are BUFx2 in RVT with an SLVT finish (8f101d3), a new
+route, and a routed repair (dae0e76) that also pads the top's clk_f flops
+at a crossing with a divided clock that arrive more than 50 ps ahead of the
+crossing's latest flop. It is signed off (SIGNOFF PASS, 30 groups, setup
++13.1 ps, hold +8.1 ps) and meets idle power and every crossing window, but
+the RVT pads, matched to their targets at SS, fall behind the SLVT trees at
+FF: clk_f skew at FF, flat hold at the DAC ports and six minimum budgets at
+FF now miss. Figures of main's latest runs, against the release:
+
+| target | limit | `release-1.0` | `top-route-14` | `top-route-15` |
 |---|---|---|---|---|
-| top setup, sign-off | met | +15.3 ps | +15.4 ps | +31.1 ps |
-| top hold, sign-off | met | +14.1 ps | +1.2 ps (FF) | +2.4 ps (FF) |
-| flat setup, own check | met | -19.8 ps | -15.6 ps | +19.4 ps |
-| flat hold, own check | met | -32.5 / -48.7 ps | -4.2 / -2.7 ps | +2.4 / +2.4 ps (func / shift, FF) |
-| partition budget groups | none missed | 11 | 7 | 4 |
-| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 96.3 / 75.9 / 63.7 ps | 75.8 / 75.9 / 61.2 ps |
-| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 622.7 / 570.6 / 599.4 ps | 601.5 / 570.6 / 594.9 ps |
-| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 67.0, 64.3, 62.9 ps | 62.9 ps (top clk_q); every partition window met |
-| idle power, top, SS | 15% | 15.4% | 15.1% | 15.2% |
+| top setup, sign-off | met | +15.3 ps | +31.1 ps | +13.1 ps |
+| top hold, sign-off | met | +14.1 ps | +2.4 ps (FF) | +8.1 ps |
+| flat setup, own check | met | -19.8 ps | +19.4 ps | +13.1 ps |
+| flat hold, own check | met | -32.5 / -48.7 ps | +2.4 / +2.4 ps | -6.9 / -4.9 ps (func / shift, FF; DAC ports) |
+| partition budget groups | none missed | 11 | 4 | 9 |
+| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 75.8 / 75.9 / 61.2 ps (SS); clk_f 73.8 ps (FF) | 80.7 / 63.3 / 72.6 ps (SS); clk_f 102.3 ps (FF) |
+| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 601.5 / 570.6 / 594.9 ps | 605.6 / 560.3 / 596.4 ps |
+| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 62.9 ps (top clk_q) | all met (top clk_q 51.5 ps) |
+| idle power, top, SS | 15% | 15.4% | 15.2% | 14.6% (1.797 of 12.333 mW) |
 | scan shift, 17 chains | pass | pass | pass | pass |
 
-`top-route-14` is signed off: `signoff run signoff/thetford_dpd.toml` in
-the main work folder, beside `phase-signoff-4`'s passing run, ended
+`top-route-14` and `top-route-15` are signed off. For `top-route-14`,
+`signoff run signoff/thetford_dpd.toml` in the main work folder, beside `phase-signoff-4`'s passing run, ended
 `SIGNOFF PASS thetford_dpd: 30 passed` (slack, clocks, electrical, routing,
 DRC, LVS, static drop 1.35%, bench 16 of 16, gate-level simulation,
 equivalence, mutants, levels, record). The 41 files that its report lists
 carry the SHA-256 sums of commit 92715cc's files and of that run's build.
 An earlier run in a checkout and work folder of its own passed 28 groups
 and failed levels, for want of the partition's run in that folder. The
-partition stays at SIGNOFF PASS (`phase-signoff-4`). SLVT (15.2% top) and
-utilization pass.
+partition stays at SIGNOFF PASS (`phase-signoff-4`). SLVT (14.5% top in
+`top-route-15`) and utilization pass.
 
-`top-cts-7` judged at global route a padding of the top's trees in RVT with
-an SLVT finish: 319 pads for 474, no overflow, clk_f setup +18.1 ps; it is
-not routed in detail and not committed.
+`top-cts-8` (cf13580) aims the clk_f trunk 15 ps ahead of the divided
+clocks, as a mean of SS and FF, where the own window tables of
+`top-route-14` had every partition's clk_f flops latest at both corners.
+At global route it moved the partition clk_f pins 15.0 ps earlier at SS
+and 8.8 ps at FF with the divided clocks within 0.8 ps, no overflow and
+clk_f setup +3.7 ps. `top-route-16`, the whole flow of cf13580 from the
+tree on, was still running when this was written; main's `make` builds it.
 
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
 bae7dd9 (17 min, beside the routed repair of `top-route-14`) and 5fb49c2
@@ -168,25 +182,25 @@ bae7dd9 (17 min, beside the routed repair of `top-route-14`) and 5fb49c2
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-14`, `top-route-13`, `top-cts-7`, `top-route-11`,
-`phase-signoff-4` and *top-route-8 traced* give the causes.
+`top-route-15`, `top-cts-8`, `top-route-14`, `top-route-13`, `top-cts-7`,
+`top-route-11`, `phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- Flat timing is met (setup +19.4 ps, hold +2.4 ps), but 4 partition budget
-  groups miss: `out_*` of `u_phase0` (733.5 against 710 ps),
-  `ring_out_*` of `u_phase3` and `ring_in_*` of `u_phase4` (725.5 against
-  650 ps and 272.8 against 180 ps: the two budgets add up to 830 of the
-  904 ps cycle and leave nothing for the 140 um hop between them) and the
-  `ring_in_*` minimum of `u_phase0` at FF (-10.7 against -10 ps). The ring
-  budgets need the partition's own ring paths shortened, which is a
-  partition rebuild.
-- clk_f insertion 601.5 ps against 595 ps. The partitions' first clk_f
-  buffers arrive at 427.6 to 440.3 ps; within 6 ps of the earliest the
-  target would be met. The trunk's row legs take 23 to 49 ps of wire.
-- The top's own clk_q window, 62.9 ps (`u_gather.delay_b_f[1]` against
-  `u_clock.drain_open`).
-- Idle power 15.2% at SS. The 474 clock pads, BUFx2 in SLVT, take some
-  237 uW of the top's 1.93 mW idle; `top-cts-7` pads in RVT, not routed yet.
-  The `ctl_take` strobes change every clk_f cycle while the partitions'
+- The clock pads in RVT (`top-route-15`) are matched to their targets at SS
+  and fall behind the SLVT trees at FF: clk_f skew 102.3 ps at FF, flat
+  hold -6.9 ps (func) and -4.9 ps (shift) at FF on DAC output ports, and
+  six minimum budgets at FF. They save 131 uW of idle power (14.6% against
+  15.2%). Pads that track the trees at both corners, or SLVT pads with idle
+  power cut elsewhere, are the next step; neither has run.
+- 9 partition budget groups miss in `top-route-15`: the six FF minimums
+  above, `out_*` of `u_phase0` (718.1 against 710 ps), and `ring_out_*` of
+  `u_phase3` and `ring_in_*` of `u_phase4` (716.2 against 650 ps and 245.4
+  against 180 ps: the two budgets add up to 830 of the 904 ps cycle and
+  leave nothing for the 140 um hop between them). The ring budgets need the
+  partition's own ring paths shortened, which is a partition rebuild.
+- clk_f insertion 605.6 ps against 595 ps in `top-route-15`, at a reset
+  copy behind RVT pads. The trunk offset of `top-cts-8` moved the partition
+  pins 15 ps earlier at global route; `top-route-16` measures it routed.
+- The `ctl_take` strobes change every clk_f cycle while the partitions'
   clock is gated, and they cannot be held there without a change inside the
   partition.
 - The partition's Liberty views carry no derate and no input slew on their
