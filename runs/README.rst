@@ -369,3 +369,13 @@ parasitics and ideal clocks.
      - 0
      - 0 markers after the repair's route
      - 191,688 die; SIGNOFF PASS (30 groups); idle 14.6% and every crossing window met; own checks miss clk_f insertion (605.6 ps), clk_f skew at FF (102.3 ps), flat hold at FF and 9 budget groups
+   * - ``top-route-16``
+     - cf13580 (tree with the clk_f trunk offset of ``top-cts-8``), in a checkout and work folder of its own
+     - ``thetford_dpd``
+     - final (GDS); own checks; sign-off ended by the kernel for want of memory after 10 groups passed
+     - +13.3 (flow's final report, func SS); flat +11.4
+     - 0.0
+     - +4.8 (flow's final report, FF); flat -9.7 (func, FF) and -7.2 (shift, FF) at DAC output ports
+     - 0
+     - 0 markers after the repair's route
+     - 191,688 die; clk_f insertion 594.8 ps, idle 14.5% and every crossing window met; own checks miss clk_f skew at FF (111.1 ps), flat hold at FF and 11 budget groups

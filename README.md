@@ -143,18 +143,18 @@ the RVT pads, matched to their targets at SS, fall behind the SLVT trees at
 FF: clk_f skew at FF, flat hold at the DAC ports and six minimum budgets at
 FF now miss. Figures of main's latest runs, against the release:
 
-| target | limit | `release-1.0` | `top-route-14` | `top-route-15` |
-|---|---|---|---|---|
-| top setup, sign-off | met | +15.3 ps | +31.1 ps | +13.1 ps |
-| top hold, sign-off | met | +14.1 ps | +2.4 ps (FF) | +8.1 ps |
-| flat setup, own check | met | -19.8 ps | +19.4 ps | +13.1 ps |
-| flat hold, own check | met | -32.5 / -48.7 ps | +2.4 / +2.4 ps | -6.9 / -4.9 ps (func / shift, FF; DAC ports) |
-| partition budget groups | none missed | 11 | 4 | 9 |
-| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 75.8 / 75.9 / 61.2 ps (SS); clk_f 73.8 ps (FF) | 80.7 / 63.3 / 72.6 ps (SS); clk_f 102.3 ps (FF) |
-| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 601.5 / 570.6 / 594.9 ps | 605.6 / 560.3 / 596.4 ps |
-| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 62.9 ps (top clk_q) | all met (top clk_q 51.5 ps) |
-| idle power, top, SS | 15% | 15.4% | 15.2% | 14.6% (1.797 of 12.333 mW) |
-| scan shift, 17 chains | pass | pass | pass | pass |
+| target | limit | `release-1.0` | `top-route-14` | `top-route-15` | `top-route-16` |
+|---|---|---|---|---|---|
+| top setup, sign-off | met | +15.3 ps | +31.1 ps | +13.1 ps | no verdict (flow's report +13.3 ps) |
+| top hold, sign-off | met | +14.1 ps | +2.4 ps (FF) | +8.1 ps | no verdict (flow's report +4.8 ps) |
+| flat setup, own check | met | -19.8 ps | +19.4 ps | +13.1 ps | +11.4 ps |
+| flat hold, own check | met | -32.5 / -48.7 ps | +2.4 / +2.4 ps | -6.9 / -4.9 ps (func / shift, FF; DAC ports) | -9.7 / -7.2 ps (DAC ports) |
+| partition budget groups | none missed | 11 | 4 | 9 | 11 |
+| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 75.8 / 75.9 / 61.2 ps (SS); clk_f 73.8 ps (FF) | 80.7 / 63.3 / 72.6 ps (SS); clk_f 102.3 ps (FF) | 81.8 / 69.0 / 71.2 ps (SS); clk_f 111.1 ps (FF) |
+| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 601.5 / 570.6 / 594.9 ps | 605.6 / 560.3 / 596.4 ps | 594.8 / 567.9 / 595.2 ps |
+| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 62.9 ps (top clk_q) | all met (top clk_q 51.5 ps) | all met (top clk_q 53.2 ps at FF) |
+| idle power, top, SS | 15% | 15.4% | 15.2% | 14.6% (1.797 of 12.333 mW) | 14.5% (1.793 of 12.341 mW) |
+| scan shift, 17 chains | pass | pass | pass | pass | pass |
 
 `top-route-14` and `top-route-15` are signed off. For `top-route-14`,
 `signoff run signoff/thetford_dpd.toml` in the main work folder, beside `phase-signoff-4`'s passing run, ended
@@ -172,34 +172,43 @@ clocks, as a mean of SS and FF, where the own window tables of
 `top-route-14` had every partition's clk_f flops latest at both corners.
 At global route it moved the partition clk_f pins 15.0 ps earlier at SS
 and 8.8 ps at FF with the divided clocks within 0.8 ps, no overflow and
-clk_f setup +3.7 ps. `top-route-16`, the whole flow of cf13580 from the
-tree on, was still running when this was written; main's `make` builds it.
+clk_f setup +3.7 ps. `top-route-16` ran the whole flow of cf13580, main's
+flow, from that tree: the clk_f insertion is met (594.8 ps), with idle
+power and every window, and the FF misses of the RVT pads grew (clk_f skew
+111.1 ps at FF, flat hold -9.7 ps at the DAC ports, 11 budget groups). Its
+sign-off run in the main work folder passed 10 groups, slack among them,
+and was then ended by the kernel for want of memory beside the own checks,
+so it has no verdict; `top-route-15` is main's latest signed-off top.
 
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
-bae7dd9 (17 min, beside the routed repair of `top-route-14`) and 5fb49c2
-(18 min, beside `top-route-14`'s sign-off run in the main work folder).
+bae7dd9 (17 min, beside the routed repair of `top-route-14`), 5fb49c2
+(18 min, beside `top-route-14`'s sign-off run in the main work folder) and
+495c157 (23 min, beside the routed repair of `top-route-16`).
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-15`, `top-cts-8`, `top-route-14`, `top-route-13`, `top-cts-7`,
+`top-route-16`, `top-route-15`, `top-cts-8`, `top-route-14`, `top-route-13`, `top-cts-7`,
 `top-route-11`, `phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- The clock pads in RVT (`top-route-15`) are matched to their targets at SS
-  and fall behind the SLVT trees at FF: clk_f skew 102.3 ps at FF, flat
-  hold -6.9 ps (func) and -4.9 ps (shift) at FF on DAC output ports, and
-  six minimum budgets at FF. They save 131 uW of idle power (14.6% against
+- The clock pads in RVT (`top-route-15`, `top-route-16`) are matched to
+  their targets at SS and fall behind the SLVT trees at FF: clk_f skew
+  102.3 and 111.1 ps at FF, flat hold down to -9.7 ps (func) and -7.2 ps
+  (shift) at FF on DAC output ports, and six or seven minimum budgets at
+  FF. They save 131 uW of idle power (14.6% against
   15.2%). Pads that track the trees at both corners, or SLVT pads with idle
   power cut elsewhere, are the next step; neither has run.
-- 9 partition budget groups miss in `top-route-15`: the six FF minimums
-  above, `out_*` of `u_phase0` (718.1 against 710 ps), and `ring_out_*` of
-  `u_phase3` and `ring_in_*` of `u_phase4` (716.2 against 650 ps and 245.4
-  against 180 ps: the two budgets add up to 830 of the 904 ps cycle and
+- 11 partition budget groups miss in `top-route-16` (9 in
+  `top-route-15`): the FF minimums above, the `rst_h` maximum of
+  `u_phase7` (1232.3 against 1200 ps), `out_*` of `u_phase0` (739.8
+  against 710 ps), and `ring_out_*` of `u_phase3` and `ring_in_*` of
+  `u_phase4` (711.3 against 650 ps and 244.4 against 180 ps: the two budgets add up to 830 of the 904 ps cycle and
   leave nothing for the 140 um hop between them). The ring budgets need the
   partition's own ring paths shortened, which is a partition rebuild.
-- clk_f insertion 605.6 ps against 595 ps in `top-route-15`, at a reset
-  copy behind RVT pads. The trunk offset of `top-cts-8` moved the partition
-  pins 15 ps earlier at global route; `top-route-16` measures it routed.
+- clk_f insertion: met by 0.2 ps in `top-route-16` (594.8 ps) with the
+  trunk offset of `top-cts-8`; 605.6 ps in `top-route-15`. The latest flop
+  is a reset copy behind RVT pads in both.
+- `top-route-16` has no sign-off verdict yet.
 - The `ctl_take` strobes change every clk_f cycle while the partitions'
   clock is gated, and they cannot be held there without a change inside the
   partition.
