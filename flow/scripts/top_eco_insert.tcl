@@ -14,6 +14,9 @@ set slew {}
 set clock_slew {}
 set late_pins {}
 set crossing_flops {}
+set lead_targets {}
+set lead_flops {}
+set lead_holds {}
 foreach mode {shift func} {
   foreach corner $corners {
     set stream [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt]
@@ -47,6 +50,18 @@ foreach mode {shift func} {
           lassign $line - name divided clock role arrival hold_slack setup_slack
           dict set crossing_flops $corner $name $divided [list $clock $role $arrival $hold_slack $setup_slack]
         }
+        ltarget {
+          lassign $line - clock arrival
+          dict set lead_targets $corner $clock $arrival
+        }
+        lflop {
+          lassign $line - name root arrival setup_slack
+          dict set lead_flops $root $name $corner [list $arrival $setup_slack]
+        }
+        lhold {
+          lassign $line - name root slack setup_slack
+          dict set lead_holds $root $mode $name $corner [list $slack $setup_slack]
+        }
         slew - cslew {
           lassign $line kind net driver load value pins
           set list [expr { $kind eq "slew" ? "slew" : "clock_slew" }]
@@ -60,6 +75,96 @@ foreach mode {shift func} {
       }
     }
     close $stream
+  }
+}
+
+# Lead pads. The routed leads came out early: in top-route-16 the top's
+# clk_f flops arrived 44 ps (u_gather) to 52 ps (u_clock) ahead of the
+# partitions' flops at SS and 65 to 110 ps at FF, because the estimates
+# that the tree stage padded against put about twice the extracted
+# capacitance on the widely spaced lead wires. Each register root of
+# TOP_ECO_LEAD_CLOCKS whose flops' mean arrival lies ahead of the
+# partitions' flops gets pads of TOP_ECO_LEAD_CELL at its input, as many
+# as bring the mean of its SS and FF lags nearest to zero. The pads shrink
+# less from SS to FF than the trunks' wires do, so no count meets both
+# corners. A root ends no more than TOP_ECO_LEAD_LATE after the partitions'
+# flops at SS, and its flops keep TOP_ECO_SETUP_TARGET of setup at their
+# outputs after TOP_ECO_WINDOW_COST_SLOW a pad. Data inputs that a root's
+# pads take under the hold margin join the hold endpoints below.
+set step_slow $::env(TOP_ECO_LEAD_STEP_SLOW)
+set step_fast $::env(TOP_ECO_LEAD_STEP_FAST)
+set lead_pads {}
+dict for {root flops} $lead_flops {
+  regexp {^registers_(clk_[a-z]+)_} $root -> clock
+  set lags {}
+  set setup_slack 1e9
+  foreach corner {slow fast} {
+    if { ![dict exists $lead_targets $corner $clock] } {
+      error "ECO: the $corner plan gives no target for $clock"
+    }
+    set arrivals {}
+    dict for {name corners} $flops {
+      if { ![dict exists $corners $corner] } {
+        error "ECO: lead flop $name is missing from the $corner plan"
+      }
+      lassign [dict get $corners $corner] arrival slack
+      lappend arrivals $arrival
+      if { $corner eq "slow" } {
+        set setup_slack [expr { min($setup_slack, $slack) }]
+      }
+    }
+    dict set lags $corner [expr { [dict get $lead_targets $corner $clock] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  set count [expr { int(round(([dict get $lags slow] + [dict get $lags fast]) / ($step_slow + $step_fast))) }]
+  set count [expr { min($count, int(floor(([dict get $lags slow] + $::env(TOP_ECO_LEAD_LATE)) / $step_slow))) }]
+  set count [expr { min($count, int(floor(($setup_slack - $::env(TOP_ECO_SETUP_TARGET)) / $::env(TOP_ECO_WINDOW_COST_SLOW)))) }]
+  set count [expr { min($count, $::env(TOP_ECO_LEAD_MOST)) }]
+  puts [format "ECO: root %s, %d flops, %.1f ps early at SS and %.1f ps at FF, setup %.1f ps: %d pads" \
+    $root [dict size $flops] [dict get $lags slow] [dict get $lags fast] $setup_slack [expr { max(0, $count) }]]
+  if { $count <= 0 } {
+    continue
+  }
+  dict set lead_pads $root $count
+
+  # charge the pads to the data inputs behind the root
+  if { [dict exists $lead_holds $root] } {
+    dict for {mode pins} [dict get $lead_holds $root] {
+      set margin [expr { $mode eq "shift" ? $::env(TOP_ECO_SHIFT_HOLD_MARGIN) : $::env(TOP_ECO_FUNC_HOLD_MARGIN) }]
+      dict for {name corners} $pins {
+        dict for {corner entry} $corners {
+          lassign $entry slack pin_setup
+          set slack [expr { $slack - $count * $::env(TOP_ECO_WINDOW_COST_[string toupper $corner]) }]
+          if { $slack >= $margin } {
+            continue
+          }
+          set list [expr { $mode eq "shift" ? "hold" : "fhold" }]
+          if { ![dict exists [set $list] $name $corner] || $slack < [dict get [set $list] $name $corner] } {
+            dict set $list $name $corner [format %.2f $slack]
+          }
+          if { $mode eq "shift" && (![dict exists $setup $name] || $pin_setup < [dict get $setup $name]) } {
+            dict set setup $name $pin_setup
+          }
+        }
+      }
+    }
+  }
+
+  # move the root's crossing flops in the window plan
+  dict for {corner listed} $crossing_flops {
+    set cost $::env(TOP_ECO_WINDOW_COST_[string toupper $corner])
+    dict for {name groups} $listed {
+      if { ![dict exists $flops $name] } {
+        continue
+      }
+      dict for {divided entry} $groups {
+        lassign $entry clock role arrival hold_slack setup_slack
+        if { $corner eq "slow" } {
+          set arrival [expr { $arrival + $count * $step_slow }]
+        }
+        dict set crossing_flops $corner $name $divided \
+          [list $clock $role $arrival [expr { $hold_slack - $count * $cost }] [expr { $setup_slack - $count * $cost }]]
+      }
+    }
   }
 }
 
@@ -328,6 +433,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $hops partition hops longer than $::env(TOP_ECO_HOP_SPAN) um take a repeater half-way"
+
+# put the lead pads in front of their roots
+set lead_count 0
+dict for {root count} $lead_pads {
+  set inst [$block findInst $root]
+  if { $inst eq "NULL" } {
+    error "ECO: register root $root not found"
+  }
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set point [location [term_point $iterm]]
+  for { set index 0 } { $index < $count } { incr index } {
+    incr number
+    insert_buffer -load_pins [get_pins $root/A] -buffer_cell $::env(TOP_ECO_LEAD_CELL) -location $point \
+      -buffer_name eco_lead_$number -net_name eco_lead_net_$number
+    [[$inst findITerm A] getNet] setDoNotTouch $touch
+  }
+  $net setDoNotTouch $touch
+  incr lead_count $count
+}
+puts "ECO: $lead_count lead pads in front of [dict size $lead_pads] register roots"
 
 # Clock nets over the clock slew limit at TT, and the leaves of partition
 # clock pins that the slow plan found late. Their driver goes where the

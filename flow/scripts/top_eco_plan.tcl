@@ -84,7 +84,10 @@ set plan [open $::env(RESULTS_DIR)/5_6_eco_plan_${mode}_$corner.txt w]
 puts $plan "# $corner corner, $mode mode: hold or fhold endpoint, slack ps, setup slack ps / setup endpoint, slack ps /\
   slew net, driver, load, slew ps, pins / cslew net, driver, load, slew ps /\
   cpin net, driver, partition pin, ps after the earliest pin /\
-  xflop top flop, divided clock, its clock, launch or capture, mean clock arrival ps, hold slack ps, setup slack ps"
+  xflop top flop, divided clock, its clock, launch or capture, mean clock arrival ps, hold slack ps, setup slack ps /\
+  ltarget clock, mean arrival ps of the partitions' flops /\
+  lflop top flop, its register root, mean clock arrival ps, setup slack ps at its outputs /\
+  lhold data input, its flop's register root, hold slack ps, setup slack ps"
 set count 0
 set other 0
 set worst 1e9
@@ -239,6 +242,170 @@ if { $mode eq "func" } {
   }
   puts [format "ECO plan %s %s: %d top crossing flops of clk_f and %s" $mode $corner $count $::env(TOP_ECO_WINDOW_CLOCKS)]
 }
+
+# The top's flops behind each register root, for the lead pads of the
+# insert step. In the functional mode each clock of TOP_ECO_LEAD_CLOCKS
+# gets the mean arrival at the partitions' flops, taken as the mean arrival
+# at the partition pins plus the middle of the view's clock tree bounds
+# (on top-route-16 this came within 1 ps of the own flat check at SS and
+# FF), and each flop behind a root its mean clock arrival and least setup
+# slack at an output. In both modes every data input of those flops within
+# TOP_ECO_LEAD_HOLD_LIST of hold is listed, since a lead pad takes its
+# hold slack.
+proc lead_root { inst } {
+  set iterm [$inst findITerm CLK]
+  for { set hop 0 } { $hop < 24 && $iterm ne "NULL" && [$iterm getNet] ne "NULL" } { incr hop } {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    if { [regexp {^registers_.*_root$} [$driver getName]] } {
+      return [$driver getName]
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      set iterm [$driver findITerm CLK]
+    } elseif { [string match BUF* $master] } {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+proc view_middle { clock corner } {
+  set stream [open $::env(PHASE_ABSTRACT_DIR)/dpd_phase_$corner.lib]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$clock\")" $text]
+  if { $start < 0 } {
+    error "ECO plan: no pin $clock in the $corner view"
+  }
+  set body [string range $text $start end]
+  set values {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+    if { ![regexp $pattern $body -> value] } {
+      error "ECO plan: no $kind clock tree path of $clock in the $corner view"
+    }
+    lappend values $value
+  }
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+}
+if { $mode eq "func" } {
+  foreach clock $::env(TOP_ECO_LEAD_CLOCKS) {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] ne "dpd_phase" } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$clock]
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if { ![string is double -strict $late] || ![string is double -strict $early] } {
+        error "ECO plan: no clock arrival at [$inst getName]/$clock"
+      }
+      lappend arrivals [expr { ($early + $late) / 2.0 }]
+    }
+    if { ![llength $arrivals] } {
+      error "ECO plan: no partition pin of $clock"
+    }
+    set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_middle $clock $corner] }]
+    puts $plan [list ltarget $clock [format %.2f $target]]
+    puts [format "ECO plan %s %s: the partitions' %s flops at %.1f ps" $mode $corner $clock $target]
+  }
+}
+# A path between two flops behind the same root keeps its slack when the
+# root is padded, so each flop's setup slack at its outputs and each data
+# input's hold slack count only paths to or from elsewhere. The paths
+# searched are the worst ten; when all of them stay behind the root, the
+# tenth's slack stands for the rest.
+set lead_roots {}
+foreach inst [$block getInsts] {
+  set clock_pin [register_clock_pin $inst]
+  if { $clock_pin ne "" && [set root [lead_root $inst]] ne ""
+       && [regexp {^registers_(clk_[a-z]+)_} $root -> clock] && $clock in $::env(TOP_ECO_LEAD_CLOCKS) } {
+    dict set lead_roots [$inst getName] $root
+  }
+}
+if { [dict size $lead_roots] == 0 } {
+  error "ECO plan: no top flop behind a register root of $::env(TOP_ECO_LEAD_CLOCKS)"
+}
+proc pin_root { pin } {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { $db_pin eq "NULL" } {
+    return ""
+  }
+  set name [[$db_pin getInst] getName]
+  return [expr { [dict exists $::lead_roots $name] ? [dict get $::lead_roots $name] : "" }]
+}
+proc other_slack { paths end root } {
+  set slack ""
+  set last ""
+  foreach path $paths {
+    set last [get_property $path slack]
+    if { [pin_root [get_property $path $end]] ne $root } {
+      set slack [expr { $slack eq "" ? $last : min($slack, $last) }]
+    }
+  }
+  if { $slack eq "" } {
+    set slack $last
+  }
+  return $slack
+}
+set setup_bound [expr { $::env(TOP_ECO_SETUP_TARGET) + $::env(TOP_ECO_LEAD_MOST) * $::env(TOP_ECO_WINDOW_COST_SLOW) }]
+set roots {}
+set listed 0
+set searched 0
+dict for {name root} $lead_roots {
+  set inst [$block findInst $name]
+  set clock_pin $name/CLK
+  if { $mode eq "func" } {
+    set late [get_property [get_pins $clock_pin] arrival_max_rise]
+    set early [get_property [get_pins $clock_pin] arrival_min_rise]
+    if { ![string is double -strict $late] || ![string is double -strict $early] } {
+      error "ECO plan: no clock arrival at $clock_pin"
+    }
+    set setup_slack [pin_slack $inst output slack_max]
+    if { $setup_slack < $setup_bound } {
+      set paths [find_timing_paths -from [get_pins $clock_pin] -path_delay max -group_path_count 10 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set found [other_slack $paths endpoint $root]
+      if { $found ne "" } {
+        set setup_slack $found
+      }
+      incr searched
+    }
+    puts $plan [list lflop $name $root [format %.2f [expr { ($early + $late) / 2.0 }]] [format %.2f $setup_slack]]
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"
+         || [[$iterm getMTerm] getName] eq "CLK" } {
+      continue
+    }
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_min]
+    if { ![string is double -strict $slack] || $slack >= $::env(TOP_ECO_LEAD_HOLD_LIST) } {
+      continue
+    }
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 10 -endpoint_path_count 10]
+    set found [other_slack $paths startpoint $root]
+    incr searched
+    if { $found ne "" && $found < $::env(TOP_ECO_LEAD_HOLD_LIST) } {
+      puts $plan [list lhold [get_full_name $pin] $root [format %.2f $found] [format %.2f [get_property $pin slack_max]]]
+      incr listed
+    }
+  }
+  dict set roots $root 1
+}
+puts [format "ECO plan %s %s: %d top flops behind %d register roots, %d data inputs within %.0f ps of hold from elsewhere, %d path searches" \
+  $mode $corner [dict size $lead_roots] [dict size $roots] $listed $::env(TOP_ECO_LEAD_HOLD_LIST) $searched]
 
 # Signal nets near the slew limit, by the worst load pin of each net, and
 # at the typical corner the clock nets near the clock slew limit there
