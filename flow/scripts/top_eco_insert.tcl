@@ -16,6 +16,7 @@ set late_pins {}
 set crossing_flops {}
 set lead_targets {}
 set lead_flops {}
+set lead_setups {}
 set lead_holds {}
 foreach mode {shift func} {
   foreach corner $corners {
@@ -55,12 +56,16 @@ foreach mode {shift func} {
           dict set lead_targets $corner $clock $arrival
         }
         lflop {
-          lassign $line - name root arrival setup_slack
-          dict set lead_flops $root $name $corner [list $arrival $setup_slack]
+          lassign $line - name root arrival
+          dict set lead_flops $root $name $corner $arrival
+        }
+        lsetup {
+          lassign $line - name root other slack
+          lappend lead_setups [list $root $other $slack]
         }
         lhold {
-          lassign $line - name root slack setup_slack
-          dict set lead_holds $root $mode $name $corner [list $slack $setup_slack]
+          lassign $line - name root other slack setup_slack
+          lappend lead_holds [list $mode $corner $name $root $other $slack $setup_slack]
         }
         slew - cslew {
           lassign $line kind net driver load value pins
@@ -88,16 +93,14 @@ foreach mode {shift func} {
 # as bring the mean of its SS and FF lags nearest to zero. The pads shrink
 # less from SS to FF than the trunks' wires do, so no count meets both
 # corners. A root ends no more than TOP_ECO_LEAD_LATE after the partitions'
-# flops at SS, and its flops keep TOP_ECO_SETUP_TARGET of setup at their
-# outputs after TOP_ECO_WINDOW_COST_SLOW a pad. Data inputs that a root's
-# pads take under the hold margin join the hold endpoints below.
+# flops at SS.
 set step_slow $::env(TOP_ECO_LEAD_STEP_SLOW)
 set step_fast $::env(TOP_ECO_LEAD_STEP_FAST)
 set lead_pads {}
+set lead_lags {}
 dict for {root flops} $lead_flops {
   regexp {^registers_(clk_[a-z]+)_} $root -> clock
   set lags {}
-  set setup_slack 1e9
   foreach corner {slow fast} {
     if { ![dict exists $lead_targets $corner $clock] } {
       error "ECO: the $corner plan gives no target for $clock"
@@ -107,63 +110,86 @@ dict for {root flops} $lead_flops {
       if { ![dict exists $corners $corner] } {
         error "ECO: lead flop $name is missing from the $corner plan"
       }
-      lassign [dict get $corners $corner] arrival slack
-      lappend arrivals $arrival
-      if { $corner eq "slow" } {
-        set setup_slack [expr { min($setup_slack, $slack) }]
-      }
+      lappend arrivals [dict get $corners $corner]
     }
     dict set lags $corner [expr { [dict get $lead_targets $corner $clock] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   }
   set count [expr { int(round(([dict get $lags slow] + [dict get $lags fast]) / ($step_slow + $step_fast))) }]
   set count [expr { min($count, int(floor(([dict get $lags slow] + $::env(TOP_ECO_LEAD_LATE)) / $step_slow))) }]
-  set count [expr { min($count, int(floor(($setup_slack - $::env(TOP_ECO_SETUP_TARGET)) / $::env(TOP_ECO_WINDOW_COST_SLOW)))) }]
-  set count [expr { min($count, $::env(TOP_ECO_LEAD_MOST)) }]
-  puts [format "ECO: root %s, %d flops, %.1f ps early at SS and %.1f ps at FF, setup %.1f ps: %d pads" \
-    $root [dict size $flops] [dict get $lags slow] [dict get $lags fast] $setup_slack [expr { max(0, $count) }]]
-  if { $count <= 0 } {
-    continue
-  }
-  dict set lead_pads $root $count
+  dict set lead_pads $root [expr { max(0, min($count, $::env(TOP_ECO_LEAD_MOST))) }]
+  dict set lead_lags $root $lags
+}
 
-  # charge the pads to the data inputs behind the root
-  if { [dict exists $lead_holds $root] } {
-    dict for {mode pins} [dict get $lead_holds $root] {
-      set margin [expr { $mode eq "shift" ? $::env(TOP_ECO_SHIFT_HOLD_MARGIN) : $::env(TOP_ECO_FUNC_HOLD_MARGIN) }]
-      dict for {name corners} $pins {
-        dict for {corner entry} $corners {
-          lassign $entry slack pin_setup
-          set slack [expr { $slack - $count * $::env(TOP_ECO_WINDOW_COST_[string toupper $corner]) }]
-          if { $slack >= $margin } {
-            continue
-          }
-          set list [expr { $mode eq "shift" ? "hold" : "fhold" }]
-          if { ![dict exists [set $list] $name $corner] || $slack < [dict get [set $list] $name $corner] } {
-            dict set $list $name $corner [format %.2f $slack]
-          }
-          if { $mode eq "shift" && (![dict exists $setup $name] || $pin_setup < [dict get $setup $name]) } {
-            dict set setup $name $pin_setup
-          }
-        }
-      }
+# A setup path keeps TOP_ECO_SETUP_TARGET when its launching root has more
+# pads than its capturing root, at TOP_ECO_WINDOW_COST_SLOW a pad. Each cut
+# can tighten another root's bound, so the cuts repeat until none is made.
+proc lead_count { root } {
+  return [expr { [dict exists $::lead_pads $root] ? [dict get $::lead_pads $root] : 0 }]
+}
+for { set pass 0 } { $pass < 50 } { incr pass } {
+  set cut 0
+  foreach entry $lead_setups {
+    lassign $entry root other slack
+    set most [expr { [lead_count $other] + int(floor(($slack - $::env(TOP_ECO_SETUP_TARGET)) / $::env(TOP_ECO_WINDOW_COST_SLOW))) }]
+    if { [lead_count $root] > max(0, $most) } {
+      dict set lead_pads $root [expr { max(0, $most) }]
+      set cut 1
     }
   }
+  if { !$cut } {
+    break
+  }
+}
+if { $cut } {
+  error "ECO: the lead pads' setup bounds did not settle in $pass passes"
+}
+dict for {root count} $lead_pads {
+  set lags [dict get $lead_lags $root]
+  puts [format "ECO: root %s, %d flops, %.1f ps early at SS and %.1f ps at FF: %d pads" \
+    $root [dict size [dict get $lead_flops $root]] [dict get $lags slow] [dict get $lags fast] $count]
+}
 
-  # move the root's crossing flops in the window plan
-  dict for {corner listed} $crossing_flops {
-    set cost $::env(TOP_ECO_WINDOW_COST_[string toupper $corner])
-    dict for {name groups} $listed {
-      if { ![dict exists $flops $name] } {
-        continue
+# Data inputs that a root's pads take under the hold margin, net of the
+# pads at the path's start, join the hold endpoints below.
+set charged 0
+foreach entry $lead_holds {
+  lassign $entry mode corner name root other slack pin_setup
+  set slack [expr { $slack - ([lead_count $root] - [lead_count $other]) * $::env(TOP_ECO_WINDOW_COST_[string toupper $corner]) }]
+  set margin [expr { $mode eq "shift" ? $::env(TOP_ECO_SHIFT_HOLD_MARGIN) : $::env(TOP_ECO_FUNC_HOLD_MARGIN) }]
+  if { [lead_count $root] <= [lead_count $other] || $slack >= $margin } {
+    continue
+  }
+  set list [expr { $mode eq "shift" ? "hold" : "fhold" }]
+  if { ![dict exists [set $list] $name $corner] || $slack < [dict get [set $list] $name $corner] } {
+    dict set $list $name $corner [format %.2f $slack]
+  }
+  if { $mode eq "shift" && (![dict exists $setup $name] || $pin_setup < [dict get $setup $name]) } {
+    dict set setup $name $pin_setup
+  }
+  incr charged
+}
+puts "ECO: $charged hold paths that the lead pads take under the margin"
+
+# move the padded roots' crossing flops in the window plan
+dict for {corner listed} $crossing_flops {
+  set cost $::env(TOP_ECO_WINDOW_COST_[string toupper $corner])
+  dict for {name groups} $listed {
+    set count 0
+    dict for {root flops} $lead_flops {
+      if { [dict exists $flops $name] } {
+        set count [lead_count $root]
       }
-      dict for {divided entry} $groups {
-        lassign $entry clock role arrival hold_slack setup_slack
-        if { $corner eq "slow" } {
-          set arrival [expr { $arrival + $count * $step_slow }]
-        }
-        dict set crossing_flops $corner $name $divided \
-          [list $clock $role $arrival [expr { $hold_slack - $count * $cost }] [expr { $setup_slack - $count * $cost }]]
+    }
+    if { $count == 0 } {
+      continue
+    }
+    dict for {divided entry} $groups {
+      lassign $entry clock role arrival hold_slack setup_slack
+      if { $corner eq "slow" } {
+        set arrival [expr { $arrival + $count * $step_slow }]
       }
+      dict set crossing_flops $corner $name $divided \
+        [list $clock $role $arrival [expr { $hold_slack - $count * $cost }] [expr { $setup_slack - $count * $cost }]]
     }
   }
 }
@@ -435,8 +461,12 @@ foreach inst [$block getInsts] {
 puts "ECO: $hops partition hops longer than $::env(TOP_ECO_HOP_SPAN) um take a repeater half-way"
 
 # put the lead pads in front of their roots
-set lead_count 0
+set lead_total 0
+set lead_roots 0
 dict for {root count} $lead_pads {
+  if { $count == 0 } {
+    continue
+  }
   set inst [$block findInst $root]
   if { $inst eq "NULL" } {
     error "ECO: register root $root not found"
@@ -453,9 +483,10 @@ dict for {root count} $lead_pads {
     [[$inst findITerm A] getNet] setDoNotTouch $touch
   }
   $net setDoNotTouch $touch
-  incr lead_count $count
+  incr lead_total $count
+  incr lead_roots
 }
-puts "ECO: $lead_count lead pads in front of [dict size $lead_pads] register roots"
+puts "ECO: $lead_total lead pads in front of $lead_roots register roots"
 
 # Clock nets over the clock slew limit at TT, and the leaves of partition
 # clock pins that the slow plan found late. Their driver goes where the

@@ -86,8 +86,9 @@ puts $plan "# $corner corner, $mode mode: hold or fhold endpoint, slack ps, setu
   cpin net, driver, partition pin, ps after the earliest pin /\
   xflop top flop, divided clock, its clock, launch or capture, mean clock arrival ps, hold slack ps, setup slack ps /\
   ltarget clock, mean arrival ps of the partitions' flops /\
-  lflop top flop, its register root, mean clock arrival ps, setup slack ps at its outputs /\
-  lhold data input, its flop's register root, hold slack ps, setup slack ps"
+  lflop top flop, its register root, mean clock arrival ps /\
+  lsetup top flop, its register root, the root at the path's end, setup slack ps /\
+  lhold data input, its flop's register root, the root at the path's start, hold slack ps, setup slack ps"
 set count 0
 set other 0
 set worst 1e9
@@ -321,11 +322,13 @@ if { $mode eq "func" } {
     puts [format "ECO plan %s %s: the partitions' %s flops at %.1f ps" $mode $corner $clock $target]
   }
 }
-# A path between two flops behind the same root keeps its slack when the
-# root is padded, so each flop's setup slack at its outputs and each data
-# input's hold slack count only paths to or from elsewhere. The paths
-# searched are the worst ten; when all of them stay behind the root, the
-# tenth's slack stands for the rest.
+# A path's slack moves with the difference of the pads behind its two
+# ends, so the setup paths from each flop and the hold paths to each data
+# input are listed with the register root at their other end, or "-" for
+# a port, a partition or a flop behind no root. Of the worst paths searched
+# (100 from a flop, 10 to an input), those between two flops of the same
+# root are left out, and the last one's slack stands with "-" for the paths
+# past it.
 set lead_roots {}
 foreach inst [$block getInsts] {
   set clock_pin [register_clock_pin $inst]
@@ -340,29 +343,30 @@ if { [dict size $lead_roots] == 0 } {
 proc pin_root { pin } {
   set db_pin [sta::sta_to_db_pin $pin]
   if { $db_pin eq "NULL" } {
-    return ""
+    return "-"
   }
   set name [[$db_pin getInst] getName]
-  return [expr { [dict exists $::lead_roots $name] ? [dict get $::lead_roots $name] : "" }]
+  return [expr { [dict exists $::lead_roots $name] ? [dict get $::lead_roots $name] : "-" }]
 }
-proc other_slack { paths end root } {
-  set slack ""
+proc other_slacks { paths end root count } {
+  set found {}
   set last ""
   foreach path $paths {
     set last [get_property $path slack]
-    if { [pin_root [get_property $path $end]] ne $root } {
-      set slack [expr { $slack eq "" ? $last : min($slack, $last) }]
+    set other [pin_root [get_property $path $end]]
+    if { $other ne $root && (![dict exists $found $other] || $last < [dict get $found $other]) } {
+      dict set found $other $last
     }
   }
-  if { $slack eq "" } {
-    set slack $last
+  if { [llength $paths] >= $count && (![dict exists $found -] || $last < [dict get $found -]) } {
+    dict set found - $last
   }
-  return $slack
+  return $found
 }
 set setup_bound [expr { $::env(TOP_ECO_SETUP_TARGET) + $::env(TOP_ECO_LEAD_MOST) * $::env(TOP_ECO_WINDOW_COST_SLOW) }]
 set roots {}
-set listed 0
-set searched 0
+set setup_lines 0
+set hold_lines 0
 dict for {name root} $lead_roots {
   set inst [$block findInst $name]
   set clock_pin $name/CLK
@@ -372,17 +376,17 @@ dict for {name root} $lead_roots {
     if { ![string is double -strict $late] || ![string is double -strict $early] } {
       error "ECO plan: no clock arrival at $clock_pin"
     }
-    set setup_slack [pin_slack $inst output slack_max]
-    if { $setup_slack < $setup_bound } {
-      set paths [find_timing_paths -from [get_pins $clock_pin] -path_delay max -group_path_count 10 \
+    puts $plan [list lflop $name $root [format %.2f [expr { ($early + $late) / 2.0 }]]]
+    if { $corner eq "slow" && [pin_slack $inst output slack_max] < $setup_bound } {
+      set paths [find_timing_paths -from [get_pins $clock_pin] -path_delay max -group_path_count 100 \
         -endpoint_path_count 1 -unique_paths_to_endpoint]
-      set found [other_slack $paths endpoint $root]
-      if { $found ne "" } {
-        set setup_slack $found
+      dict for {other slack} [other_slacks $paths endpoint $root 100] {
+        if { $slack < $setup_bound } {
+          puts $plan [list lsetup $name $root $other [format %.2f $slack]]
+          incr setup_lines
+        }
       }
-      incr searched
     }
-    puts $plan [list lflop $name $root [format %.2f [expr { ($early + $late) / 2.0 }]] [format %.2f $setup_slack]]
   }
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"
@@ -395,17 +399,18 @@ dict for {name root} $lead_roots {
       continue
     }
     set paths [find_timing_paths -to $pin -path_delay min -group_path_count 10 -endpoint_path_count 10]
-    set found [other_slack $paths startpoint $root]
-    incr searched
-    if { $found ne "" && $found < $::env(TOP_ECO_LEAD_HOLD_LIST) } {
-      puts $plan [list lhold [get_full_name $pin] $root [format %.2f $found] [format %.2f [get_property $pin slack_max]]]
-      incr listed
+    dict for {other slack} [other_slacks $paths startpoint $root 10] {
+      if { $slack < $::env(TOP_ECO_LEAD_HOLD_LIST) } {
+        puts $plan [list lhold [get_full_name $pin] $root $other [format %.2f $slack] \
+          [format %.2f [get_property $pin slack_max]]]
+        incr hold_lines
+      }
     }
   }
   dict set roots $root 1
 }
-puts [format "ECO plan %s %s: %d top flops behind %d register roots, %d data inputs within %.0f ps of hold from elsewhere, %d path searches" \
-  $mode $corner [dict size $lead_roots] [dict size $roots] $listed $::env(TOP_ECO_LEAD_HOLD_LIST) $searched]
+puts [format "ECO plan %s %s: %d top flops behind %d register roots, %d setup and %d hold paths listed to or from elsewhere" \
+  $mode $corner [dict size $lead_roots] [dict size $roots] $setup_lines $hold_lines]
 
 # Signal nets near the slew limit, by the worst load pin of each net, and
 # at the typical corner the clock nets near the clock slew limit there
