@@ -150,8 +150,11 @@ dict for {root count} $lead_pads {
 }
 
 # Data inputs that a root's pads take under the hold margin, net of the
-# pads at the path's start, join the hold endpoints below.
+# pads at the path's start, join the hold endpoints below. Their hold cells
+# may take the setup slack that the later capture adds, at the pads' SS
+# step.
 set charged 0
+set lead_gain {}
 foreach entry $lead_holds {
   lassign $entry mode corner name root other slack pin_setup
   set slack [expr { $slack - ([lead_count $root] - [lead_count $other]) * $::env(TOP_ECO_WINDOW_COST_[string toupper $corner]) }]
@@ -165,6 +168,11 @@ foreach entry $lead_holds {
   }
   if { $mode eq "shift" && (![dict exists $setup $name] || $pin_setup < [dict get $setup $name]) } {
     dict set setup $name $pin_setup
+  }
+  # the setup slack that the later capture gives the endpoint's hold cells
+  set gain [expr { ([lead_count $root] - [lead_count $other]) * $step_slow }]
+  if { $mode eq "func" && (![dict exists $lead_gain $name] || $gain < [dict get $lead_gain $name]) } {
+    dict set lead_gain $name $gain
   }
   incr charged
 }
@@ -218,6 +226,9 @@ foreach {list margin label} [list hold $::env(TOP_ECO_SHIFT_HOLD_MARGIN) scan fh
       set setup_slack [dict get $func_setup $name]
     } else {
       set setup_slack $::env(TOP_ECO_SETUP_LIST)
+    }
+    if { $list eq "fhold" && [dict exists $lead_gain $name] } {
+      set setup_slack [expr { $setup_slack + [dict get $lead_gain $name] }]
     }
     set room [expr { int(floor(($setup_slack - $floor) / $cost)) }]
     if { $room < $count } {
@@ -471,8 +482,22 @@ dict for {root count} $lead_pads {
   if { $inst eq "NULL" } {
     error "ECO: register root $root not found"
   }
+  # Release the root, its input net and that net's driver while the pads
+  # go in, because the resizer refuses a buffer next to a held cell
+  # (RSZ-3017 at the gated clk_q root of u_capture).
   set iterm [$inst findITerm A]
   set net [$iterm getNet]
+  set cells [list $inst]
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      lappend cells [$term getInst]
+    }
+  }
+  set held {}
+  foreach other $cells {
+    lappend held $other [$other isDoNotTouch]
+    $other setDoNotTouch 0
+  }
   set touch [$net isDoNotTouch]
   $net setDoNotTouch 0
   set point [location [term_point $iterm]]
@@ -483,6 +508,9 @@ dict for {root count} $lead_pads {
     [[$inst findITerm A] getNet] setDoNotTouch $touch
   }
   $net setDoNotTouch $touch
+  foreach {other state} $held {
+    $other setDoNotTouch $state
+  }
   incr lead_total $count
   incr lead_roots
 }
