@@ -39,13 +39,33 @@ report (functional mode, views) gives clk_f setup +13.3 ps at SS and hold
 Sign-off
 --------
 
-``signoff run signoff/thetford_dpd.toml -j 5`` was started in the main work
-folder with this run's database once its final stage had ended, beside the
-own checks (four timing sessions) and the power simulation. It passed
-lock, size, structure, design, placement, crossings, electrical,
+``signoff run signoff/thetford_dpd.toml -j 5`` was first started in the
+main work folder with this run's database once its final stage had ended,
+beside the own checks (four timing sessions) and the power simulation. It
+passed lock, size, structure, design, placement, crossings, electrical,
 parasitics, slack (36 of 36 items) and corners, and then the kernel ended
-it for want of memory (a process of 10.9 GB). ``top-route-16`` has no
-sign-off verdict.
+it for want of memory (a process of 10.9 GB).
+
+The run was repeated on its own, ``signoff run signoff/thetford_dpd.toml -j 7
+--out build/signoff/thetford_dpd``, started on its own; four flat timing
+sessions and the routed repair of ``top-route-17`` ran beside its second
+half. It took 3,601 s to its DRC group's end and ended::
+
+    PASS  slack        36 of 36 items passed, 79 s
+    PASS  clocks       22 of 22 items passed, 358 s
+    PASS  lvs          7 of 7 items passed, 887 s
+    PASS  ir           2 of 2 items passed, 1117 s
+    PASS  routing      5 of 5 items passed, 1432 s
+    PASS  mutants      2 of 2 items passed, 1555 s
+    PASS  drc          3 of 3 items passed, 3601 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... setup_slack_ns=0.013305 hold_slack_ns=0.004772 ...
+    SIGNOFF PASS thetford_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +13.3 ps at SS and hold +4.8 ps, the worst clock slew 57.1 ps, the
+static drop 1.35%; bench, gate-level simulation, equivalence and mutants
+(the three survivors as before) passed. ``top-route-16`` is signed off.
 
 Own checks
 ----------
@@ -98,5 +118,6 @@ Open
   skew 111.1 ps at FF, flat hold at the DAC ports, the FF budget minimums.
 - The ring budgets of ``u_phase3`` and ``u_phase4`` and ``out_*`` of
   ``u_phase0`` (partition), and the ``rst_h`` maximum of ``u_phase7``.
-- A sign-off verdict for this run: the run ended for want of memory after
-  10 groups had passed.
+- The cause of the FF misses above was traced further in
+  ``top-route-17``: the routed register leads come out 40 to 60 ps earlier
+  than the tree stage padded them for, not mainly the RVT pads.
