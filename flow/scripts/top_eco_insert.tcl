@@ -471,6 +471,24 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $hops partition hops longer than $::env(TOP_ECO_HOP_SPAN) um take a repeater half-way"
 
+# Put pads in front of a clock pin, each on the pin's current net, which
+# is released while the pad goes in. The resizer refuses a buffer on a
+# held net (RSZ-3017), and every new net must be held as the tree's nets
+# are, so they are held again once all the pads are in.
+proc hold_pads { inst pin count cell point prefix touch } {
+  set nets [list [[$inst findITerm $pin] getNet]]
+  for { set index 0 } { $index < $count } { incr index } {
+    [[$inst findITerm $pin] getNet] setDoNotTouch 0
+    incr ::number
+    insert_buffer -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $cell -location $point \
+      -buffer_name ${prefix}_$::number -net_name ${prefix}_net_$::number
+    lappend nets [[$inst findITerm $pin] getNet]
+  }
+  foreach net $nets {
+    $net setDoNotTouch $touch
+  }
+}
+
 # put the lead pads in front of their roots
 set lead_total 0
 set lead_roots 0
@@ -482,35 +500,10 @@ dict for {root count} $lead_pads {
   if { $inst eq "NULL" } {
     error "ECO: register root $root not found"
   }
-  # Release the root, its input net and that net's driver while the pads
-  # go in, because the resizer refuses a buffer next to a held cell
-  # (RSZ-3017 at the gated clk_q root of u_capture).
   set iterm [$inst findITerm A]
-  set net [$iterm getNet]
-  set cells [list $inst]
-  foreach term [$net getITerms] {
-    if { [$term isOutputSignal] } {
-      lappend cells [$term getInst]
-    }
-  }
-  set held {}
-  foreach other $cells {
-    lappend held $other [$other isDoNotTouch]
-    $other setDoNotTouch 0
-  }
-  set touch [$net isDoNotTouch]
-  $net setDoNotTouch 0
   set point [location [term_point $iterm]]
-  for { set index 0 } { $index < $count } { incr index } {
-    incr number
-    insert_buffer -load_pins [get_pins $root/A] -buffer_cell $::env(TOP_ECO_LEAD_CELL) -location $point \
-      -buffer_name eco_lead_$number -net_name eco_lead_net_$number
-    [[$inst findITerm A] getNet] setDoNotTouch $touch
-  }
-  $net setDoNotTouch $touch
-  foreach {other state} $held {
-    $other setDoNotTouch $state
-  }
+  set touch [[$iterm getNet] isDoNotTouch]
+  hold_pads $inst A $count $::env(TOP_ECO_LEAD_CELL) $point eco_lead $touch
   incr lead_total $count
   incr lead_roots
 }
@@ -696,18 +689,8 @@ dict for {name groups} [dict get $crossing_flops slow] {
   }
   set inst [$block findInst $name]
   set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  set touch [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set point [location [term_point $iterm]]
-  for { set index 0 } { $index < $count } { incr index } {
-    incr number
-    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $::env(TOP_ECO_WINDOW_CELL) -location $point \
-      -buffer_name eco_window_$number -net_name eco_window_net_$number
-    # the new net from the pad to the flop, as the tree's nets are held
-    [[$inst findITerm CLK] getNet] setDoNotTouch $touch
-  }
-  $net setDoNotTouch $touch
+  set touch [[$iterm getNet] isDoNotTouch]
+  hold_pads $inst CLK $count $::env(TOP_ECO_WINDOW_CELL) [location [term_point $iterm]] eco_window $touch
   incr window_pads $count
   incr window_flops
   puts [format "ECO: crossing flop %s, %.1f ps early at SS, takes %d pads" $name $need $count]
