@@ -87,17 +87,67 @@ foreach mode {shift func} {
 # clk_f flops arrived 44 ps (u_gather) to 52 ps (u_clock) ahead of the
 # partitions' flops at SS and 65 to 110 ps at FF, because the estimates
 # that the tree stage padded against put about twice the extracted
-# capacitance on the widely spaced lead wires. Each register root of
-# TOP_ECO_LEAD_CLOCKS whose flops' mean arrival lies ahead of the
-# partitions' flops gets pads of TOP_ECO_LEAD_CELL at its input, as many
-# as bring the mean of its SS and FF lags nearest to zero. The pads shrink
-# less from SS to FF than the trunks' wires do, so no count meets both
-# corners. A root ends no more than TOP_ECO_LEAD_LATE after the partitions'
-# flops at SS.
-set step_slow $::env(TOP_ECO_LEAD_STEP_SLOW)
-set step_fast $::env(TOP_ECO_LEAD_STEP_FAST)
-set lead_pads {}
+# capacitance on the widely spaced lead wires. The trunks' wires shrink
+# less from SS to FF than cells do, so a root's added pads of
+# TOP_ECO_LEAD_CELL cannot meet both corners. A root of
+# TOP_ECO_LEAD_SWAP_CLOCKS can also swap the RVT pads ahead of it to that
+# cell, which takes TOP_ECO_LEAD_SWAP_<corner> ps a pad and far less at FF
+# than at SS. Each root takes the swaps and pads whose SS and FF lags end
+# nearest to zero, the larger of the two counting, ending no more than
+# TOP_ECO_LEAD_LATE after the partitions' flops at SS. In top-route-17,
+# pads alone to the mean of the two lags left the roots up to 49 ps late
+# at SS, which broke the clk_f insertion and the output minimums.
+proc lead_delta { pads swaps corner } {
+  set name [string toupper $corner]
+  return [expr { $pads * $::env(TOP_ECO_LEAD_STEP_$name) - $swaps * $::env(TOP_ECO_LEAD_SWAP_$name) }]
+}
+
+# the RVT pads in the chain ahead of a root
+proc rvt_pads { root } {
+  set found {}
+  set iterm [[[ord::get_db_block] findInst $root] findITerm A]
+  for { set hop 0 } { $hop < 64 } { incr hop } {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" || ![string match clock_pad_* [$driver getName]] } {
+      break
+    }
+    if { [string match *_R [[$driver getMaster] getName]] } {
+      lappend found $driver
+    }
+    set iterm [$driver findITerm A]
+  }
+  return $found
+}
+
+# Give the best {pads swaps} of a root whose SS delay stays within a bound.
+proc lead_choice { root bound } {
+  lassign [dict get $::lead_lags $root] lag_slow lag_fast
+  set best {0 0}
+  set best_cost 1e9
+  for { set swaps 0 } { $swaps <= [dict get $::lead_swappable $root] } { incr swaps } {
+    for { set pads 0 } { $pads <= $::env(TOP_ECO_LEAD_MOST) } { incr pads } {
+      set slow [lead_delta $pads $swaps slow]
+      if { $slow > $bound } {
+        continue
+      }
+      set cost [expr { max(abs($lag_slow - $slow), abs($lag_fast - [lead_delta $pads $swaps fast])) }]
+      if { $cost < $best_cost - 0.5 } {
+        set best [list $pads $swaps]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
 set lead_lags {}
+set lead_swappable {}
+set lead_bounds {}
 dict for {root flops} $lead_flops {
   regexp {^registers_(clk_[a-z]+)_} $root -> clock
   set lags {}
@@ -112,54 +162,73 @@ dict for {root flops} $lead_flops {
       }
       lappend arrivals [dict get $corners $corner]
     }
-    dict set lags $corner [expr { [dict get $lead_targets $corner $clock] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    lappend lags [expr { [dict get $lead_targets $corner $clock] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   }
-  set count [expr { int(round(([dict get $lags slow] + [dict get $lags fast]) / ($step_slow + $step_fast))) }]
-  set count [expr { min($count, int(floor(([dict get $lags slow] + $::env(TOP_ECO_LEAD_LATE)) / $step_slow))) }]
-  dict set lead_pads $root [expr { max(0, min($count, $::env(TOP_ECO_LEAD_MOST))) }]
   dict set lead_lags $root $lags
+  dict set lead_swappable $root [expr { $clock in $::env(TOP_ECO_LEAD_SWAP_CLOCKS) ? [llength [rvt_pads $root]] : 0 }]
+  dict set lead_bounds $root [expr { [lindex $lags 0] + $::env(TOP_ECO_LEAD_LATE) }]
 }
 
-# A setup path keeps TOP_ECO_SETUP_TARGET when its launching root has more
-# pads than its capturing root, at TOP_ECO_WINDOW_COST_SLOW a pad. Each cut
-# can tighten another root's bound, so the cuts repeat until none is made.
-proc lead_count { root } {
-  return [expr { [dict exists $::lead_pads $root] ? [dict get $::lead_pads $root] : 0 }]
+# A delay shift as the plan's slack should count it: a shift that costs
+# slack is taken a quarter larger and one that gives slack a quarter
+# smaller, for the pads' spread by legalization and their wires.
+proc shift_high { delay } {
+  return [expr { $delay > 0 ? 1.25 * $delay : 0.75 * $delay }]
+}
+proc shift_low { delay } {
+  return [expr { $delay > 0 ? 0.75 * $delay : 1.25 * $delay }]
+}
+proc root_delta { root corner } {
+  if { ![dict exists $::lead_pads $root] } {
+    return 0.0
+  }
+  return [lead_delta {*}[dict get $::lead_pads $root] $corner]
+}
+
+# A setup path from a root keeps TOP_ECO_SETUP_TARGET against the shift
+# at its capturing end. Each bound can tighten another root's, so the
+# choices repeat until none changes.
+set lead_pads {}
+dict for {root bound} $lead_bounds {
+  dict set lead_pads $root [lead_choice $root $bound]
 }
 for { set pass 0 } { $pass < 50 } { incr pass } {
-  set cut 0
+  set changed 0
   foreach entry $lead_setups {
     lassign $entry root other slack
-    set most [expr { [lead_count $other] + int(floor(($slack - $::env(TOP_ECO_SETUP_TARGET)) / $::env(TOP_ECO_WINDOW_COST_SLOW))) }]
-    if { [lead_count $root] > max(0, $most) } {
-      dict set lead_pads $root [expr { max(0, $most) }]
-      set cut 1
+    set room [expr { $slack - $::env(TOP_ECO_SETUP_TARGET) + [shift_low [root_delta $other slow]] }]
+    if { [shift_high [root_delta $root slow]] > $room + 0.01 } {
+      set bound [expr { $room > 0 ? $room / 1.25 : $room / 0.75 }]
+      dict set lead_bounds $root [expr { min([dict get $lead_bounds $root], $bound) }]
+      dict set lead_pads $root [lead_choice $root [dict get $lead_bounds $root]]
+      set changed 1
     }
   }
-  if { !$cut } {
+  if { !$changed } {
     break
   }
 }
-if { $cut } {
+if { $changed } {
   error "ECO: the lead pads' setup bounds did not settle in $pass passes"
 }
-dict for {root count} $lead_pads {
-  set lags [dict get $lead_lags $root]
-  puts [format "ECO: root %s, %d flops, %.1f ps early at SS and %.1f ps at FF: %d pads" \
-    $root [dict size [dict get $lead_flops $root]] [dict get $lags slow] [dict get $lags fast] $count]
+dict for {root choice} $lead_pads {
+  lassign [dict get $lead_lags $root] lag_slow lag_fast
+  lassign $choice pads swaps
+  puts [format "ECO: root %s, %d flops, %.1f ps early at SS and %.1f ps at FF: %d pads, %d of %d RVT pads swapped, %.1f and %.1f ps left" \
+    $root [dict size [dict get $lead_flops $root]] $lag_slow $lag_fast $pads $swaps [dict get $lead_swappable $root] \
+    [expr { $lag_slow - [lead_delta $pads $swaps slow] }] [expr { $lag_fast - [lead_delta $pads $swaps fast] }]]
 }
 
-# Data inputs that a root's pads take under the hold margin, net of the
-# pads at the path's start, join the hold endpoints below. Their hold cells
-# may take the setup slack that the later capture adds, at the pads' SS
-# step.
+# Data inputs that the shifts take under the hold margin join the hold
+# endpoints below. Their hold cells may take the setup slack that the
+# later capture adds.
 set charged 0
 set lead_gain {}
 foreach entry $lead_holds {
   lassign $entry mode corner name root other slack pin_setup
-  set slack [expr { $slack - ([lead_count $root] - [lead_count $other]) * $::env(TOP_ECO_WINDOW_COST_[string toupper $corner]) }]
+  set slack [expr { $slack + [shift_low [root_delta $other $corner]] - [shift_high [root_delta $root $corner]] }]
   set margin [expr { $mode eq "shift" ? $::env(TOP_ECO_SHIFT_HOLD_MARGIN) : $::env(TOP_ECO_FUNC_HOLD_MARGIN) }]
-  if { [lead_count $root] <= [lead_count $other] || $slack >= $margin } {
+  if { $slack >= $margin || [root_delta $root $corner] <= [root_delta $other $corner] } {
     continue
   }
   set list [expr { $mode eq "shift" ? "hold" : "fhold" }]
@@ -169,35 +238,33 @@ foreach entry $lead_holds {
   if { $mode eq "shift" && (![dict exists $setup $name] || $pin_setup < [dict get $setup $name]) } {
     dict set setup $name $pin_setup
   }
-  # the setup slack that the later capture gives the endpoint's hold cells
-  set gain [expr { ([lead_count $root] - [lead_count $other]) * $step_slow }]
+  set gain [expr { [shift_low [root_delta $root slow]] - [shift_high [root_delta $other slow]] }]
   if { $mode eq "func" && (![dict exists $lead_gain $name] || $gain < [dict get $lead_gain $name]) } {
     dict set lead_gain $name $gain
   }
   incr charged
 }
-puts "ECO: $charged hold paths that the lead pads take under the margin"
+puts "ECO: $charged hold paths that the lead shifts take under the margin"
 
-# move the padded roots' crossing flops in the window plan
+# move the shifted roots' crossing flops in the window plan
 dict for {corner listed} $crossing_flops {
-  set cost $::env(TOP_ECO_WINDOW_COST_[string toupper $corner])
   dict for {name groups} $listed {
-    set count 0
+    set delta 0.0
     dict for {root flops} $lead_flops {
       if { [dict exists $flops $name] } {
-        set count [lead_count $root]
+        set delta [root_delta $root $corner]
       }
     }
-    if { $count == 0 } {
+    if { $delta == 0.0 } {
       continue
     }
     dict for {divided entry} $groups {
       lassign $entry clock role arrival hold_slack setup_slack
       if { $corner eq "slow" } {
-        set arrival [expr { $arrival + $count * $step_slow }]
+        set arrival [expr { $arrival + $delta }]
       }
       dict set crossing_flops $corner $name $divided \
-        [list $clock $role $arrival [expr { $hold_slack - $count * $cost }] [expr { $setup_slack - $count * $cost }]]
+        [list $clock $role $arrival [expr { $hold_slack - [shift_high $delta] }] [expr { $setup_slack - [shift_high $delta] }]]
     }
   }
 }
@@ -492,14 +559,18 @@ proc hold_pads { inst pin count cell point prefix touch } {
 # put the lead pads in front of their roots
 set lead_total 0
 set lead_roots 0
-dict for {root count} $lead_pads {
+set lead_swaps 0
+set lead_cell [[ord::get_db] findMaster $::env(TOP_ECO_LEAD_CELL)]
+dict for {root choice} $lead_pads {
+  lassign $choice count swaps
+  foreach pad [lrange [rvt_pads $root] 0 [expr { $swaps - 1 }]] {
+    $pad swapMaster $lead_cell
+    incr lead_swaps
+  }
   if { $count == 0 } {
     continue
   }
   set inst [$block findInst $root]
-  if { $inst eq "NULL" } {
-    error "ECO: register root $root not found"
-  }
   set iterm [$inst findITerm A]
   set point [location [term_point $iterm]]
   set touch [[$iterm getNet] isDoNotTouch]
@@ -507,7 +578,7 @@ dict for {root count} $lead_pads {
   incr lead_total $count
   incr lead_roots
 }
-puts "ECO: $lead_total lead pads in front of $lead_roots register roots"
+puts "ECO: $lead_total lead pads in front of $lead_roots register roots, $lead_swaps RVT pads swapped to $::env(TOP_ECO_LEAD_CELL)"
 
 # Clock nets over the clock slew limit at TT, and the leaves of partition
 # clock pins that the slow plan found late. Their driver goes where the

@@ -227,18 +227,26 @@ export TOP_ECO_WINDOW_STEP = 15
 export TOP_ECO_WINDOW_COST_SLOW = 20
 export TOP_ECO_WINDOW_COST_TYPICAL = 14
 export TOP_ECO_WINDOW_COST_FAST = 10
-# Pad each register root of the three clocks whose flops' mean arrival lies
-# ahead of the partitions' flops, one BUFx2 of some 16 ps at SS and 10 ps at
-# FF a step, to the mean of the two corners' lags, at most 8 pads and no
-# later than 40 ps after the partitions' flops at SS. In top-route-16 the
-# top's clk_f flops came 44 to 52 ps early at SS and 65 to 110 ps at FF,
-# which set the clk_f skew at FF (111.1 ps) and the flat hold at the DAC
-# ports. Data inputs within 170 ps of hold, enough for 8 pads at the SS
-# charge, are listed for the pads' hold cells.
+# Shift each register root of the three clocks whose flops' mean arrival
+# lies ahead of the partitions' flops, with BUFx2 pads of some 16, 13 and
+# 10 ps at SS, TT and FF, at most 8, and for clk_f roots with swaps of the
+# RVT pads ahead of them to SLVT, which take some 8.5, 5 and 2.7 ps a pad.
+# The swaps are kept to clk_f, whose skew at FF missed, because an SLVT
+# pad on the never-gated clk_q and clk_h leads counts in idle power. A
+# root ends no more than 10 ps after the partitions' flops at SS. In
+# top-route-16 the top's clk_f flops came 44 to 52 ps early at SS and 65
+# to 110 ps at FF, which set the clk_f skew at FF (111.1 ps) and the flat
+# hold at the DAC ports. Data inputs within 170 ps of hold, enough for 8
+# pads at the SS charge, are listed for the pads' hold cells.
 export TOP_ECO_LEAD_CLOCKS = clk_f clk_h clk_q
+export TOP_ECO_LEAD_SWAP_CLOCKS = clk_f
 export TOP_ECO_LEAD_CELL = BUFx2_ASAP7_75t_SL
 export TOP_ECO_LEAD_STEP_SLOW = 16
+export TOP_ECO_LEAD_STEP_TYPICAL = 13
 export TOP_ECO_LEAD_STEP_FAST = 10
-export TOP_ECO_LEAD_LATE = 40
+export TOP_ECO_LEAD_SWAP_SLOW = 8.5
+export TOP_ECO_LEAD_SWAP_TYPICAL = 5
+export TOP_ECO_LEAD_SWAP_FAST = 2.7
+export TOP_ECO_LEAD_LATE = 10
 export TOP_ECO_LEAD_MOST = 8
 export TOP_ECO_LEAD_HOLD_LIST = 170
