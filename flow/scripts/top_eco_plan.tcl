@@ -398,6 +398,13 @@ dict for {name root} $lead_roots {
     if { ![string is double -strict $slack] || $slack >= $::env(TOP_ECO_LEAD_HOLD_LIST) } {
       continue
     }
+    # Shift mode lists scan endpoints alone, as its hold list does: the
+    # insert step pads a shift-mode endpoint against the shift setup slack,
+    # which in top-route-18 put three hold cells on DAC data inputs with
+    # 15 ps of functional setup slack.
+    if { $mode eq "shift" && ![scan_endpoint $pin] } {
+      continue
+    }
     set paths [find_timing_paths -to $pin -path_delay min -group_path_count 10 -endpoint_path_count 10]
     dict for {other slack} [other_slacks $paths startpoint $root 10] {
       if { $slack < $::env(TOP_ECO_LEAD_HOLD_LIST) } {
