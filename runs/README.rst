@@ -372,10 +372,30 @@ parasitics and ideal clocks.
    * - ``top-route-16``
      - cf13580 (tree with the clk_f trunk offset of ``top-cts-8``), in a checkout and work folder of its own
      - ``thetford_dpd``
-     - final (GDS); own checks; sign-off ended by the kernel for want of memory after 10 groups passed
-     - +13.3 (flow's final report, func SS); flat +11.4
-     - 0.0
-     - +4.8 (flow's final report, FF); flat -9.7 (func, FF) and -7.2 (shift, FF) at DAC output ports
+     - final (GDS); own checks; sign-off (a first run ended by the kernel for want of memory, repeated on its own)
+     - +13.3 (sign-off, func SS); flat +11.4
+     - 0.0 (sign-off)
+     - +4.8 (sign-off, FF); flat -9.7 (func, FF) and -7.2 (shift, FF) at DAC output ports
      - 0
      - 0 markers after the repair's route
-     - 191,688 die; clk_f insertion 594.8 ps, idle 14.5% and every crossing window met; own checks miss clk_f skew at FF (111.1 ps), flat hold at FF and 11 budget groups
+     - 191,688 die; SIGNOFF PASS (30 groups); clk_f insertion 594.8 ps, idle 14.5% and every crossing window met; own checks miss clk_f skew at FF (111.1 ps), flat hold at FF and 11 budget groups
+   * - ``top-route-17``
+     - 957322b, routed repair and later stages on the routed database of ``top-route-16``, in a checkout and work folder of their own; the repair's insert step run on its own after two failures
+     - ``thetford_dpd``
+     - final (GDS); sign-off; own checks
+     - +7.7 (sign-off, func SS); flat -5.7
+     - -6.4 (flat)
+     - +8.5 (sign-off); flat +7.5 (func and shift, FF)
+     - 0
+     - 0 markers after the repair's route
+     - 191,688 die; SIGNOFF FAIL (clocks: clk_f port-register skew at FF 46.5 ps against 45.2 ps); 84 lead pads; own checks meet the skews and flat hold, and miss flat setup, clk_f insertion (616.0 ps), the top clk_h window at FF (63.0 ps) and 17 budget groups; idle 14.5%
+   * - ``top-route-18``
+     - baee83e, routed repair and later stages on a copy of ``top-route-17``'s work folder, in a checkout of its own; the repair's insert step run on its own on ``top-route-17``'s plans
+     - ``thetford_dpd``
+     - final (GDS); own checks; sign-off stopped after 22 groups
+     - -19.4 (sign-off, func SS, DAC data inputs); flat -23.0
+     - -56.2 (flow's final report)
+     - met (sign-off's slack group); flat +7.5 (func and shift, FF)
+     - 0
+     - 0 markers after the repair's route
+     - 191,688 die; SIGNOFF FAIL (slack), clocks group passed; 108 lead pads and 101 pad swaps; every skew and insertion met; own checks miss flat setup, the top clk_h window at FF (68.2 ps) and 15 budget groups

@@ -133,82 +133,91 @@ half-way on each partition hop longer than 80 um (36 nets of the hop from
 M4 up in a global-route pass of their own, and pads functional endpoints to
 8 ps of hold.
 
-`top-route-15` is main's latest complete top run: the tree of `top-cts-7`,
-whose clock pads are BUFx2 in RVT with an SLVT finish (8f101d3), a new
-route, and a routed repair (dae0e76) that also pads the top's clk_f flops
-at a crossing with a divided clock that arrive more than 50 ps ahead of the
-crossing's latest flop. It is signed off (SIGNOFF PASS, 30 groups, setup
-+13.1 ps, hold +8.1 ps) and meets idle power and every crossing window, but
-the RVT pads, matched to their targets at SS, fall behind the SLVT trees at
-FF: clk_f skew at FF, flat hold at the DAC ports and six minimum budgets at
-FF now miss. Figures of main's latest runs, against the release:
+`top-route-15` ran the tree of `top-cts-7`, whose clock pads are BUFx2 in
+RVT with an SLVT finish (8f101d3), a new route, and a routed repair
+(dae0e76) that also pads the top's clk_f flops at a crossing with a divided
+clock that arrive more than 50 ps ahead of the crossing's latest flop.
+`top-route-16` ran the whole flow of cf13580 from the tree of `top-cts-8`,
+which aims the clk_f trunk 15 ps ahead of the divided clocks. Both are
+signed off (SIGNOFF PASS, 30 groups), and `top-route-16` is main's latest
+signed-off top: setup +13.3 ps, hold +4.8 ps, clock slew 57.1 ps, drop
+1.35%, from a run on its own after a first run beside the own checks had
+been ended by the kernel for want of memory.
 
-| target | limit | `release-1.0` | `top-route-14` | `top-route-15` | `top-route-16` |
+Both miss the clk_f skew at FF and the flat hold at the DAC ports, where
+the top's clk_f registers arrive early. `top-route-17` traced this to the
+register leads: between global route and the final database the top's
+registers came 40 to 60 ps earlier at SS, because the estimates that the
+tree stage pads against give the widely spaced lead wires about twice
+their extracted capacitance. The routed repair now shifts each register
+root with BUFx2 pads in SLVT at its input, measured on the extracted
+parasitics against the partitions' mean flop arrival. The leads shrink
+less from SS to FF than the trunks' wires do, so pads alone cannot meet
+both corners: `top-route-17`, with pads to the mean of the two lags,
+failed sign-off on the FF skew of the clk_f port registers and left
+roots up to 49 ps late at SS. `top-route-18` also swaps the RVT pads
+ahead of the clk_f roots to SLVT, which moves a root at FF with little
+change at SS. It meets every skew and insertion target and the flat hold,
+and passes sign-off's clock group, but a plan fault padded DAC data inputs
+against the shift mode's setup slack and broke setup there (-19.4 ps at
+sign-off). The fix (e1aecc6) has been run only as far as the insert step's
+counting. Figures of main's latest runs, against the release:
+
+| target | limit | `release-1.0` | `top-route-16` | `top-route-17` | `top-route-18` |
 |---|---|---|---|---|---|
-| top setup, sign-off | met | +15.3 ps | +31.1 ps | +13.1 ps | no verdict (flow's report +13.3 ps) |
-| top hold, sign-off | met | +14.1 ps | +2.4 ps (FF) | +8.1 ps | no verdict (flow's report +4.8 ps) |
-| flat setup, own check | met | -19.8 ps | +19.4 ps | +13.1 ps | +11.4 ps |
-| flat hold, own check | met | -32.5 / -48.7 ps | +2.4 / +2.4 ps | -6.9 / -4.9 ps (func / shift, FF; DAC ports) | -9.7 / -7.2 ps (DAC ports) |
-| partition budget groups | none missed | 11 | 4 | 9 | 11 |
-| skew clk_f / clk_h / clk_q | 100 ps | 70.7 / 63.4 / 113.4 ps | 75.8 / 75.9 / 61.2 ps (SS); clk_f 73.8 ps (FF) | 80.7 / 63.3 / 72.6 ps (SS); clk_f 102.3 ps (FF) | 81.8 / 69.0 / 71.2 ps (SS); clk_f 111.1 ps (FF) |
-| insertion clk_f / clk_h / clk_q | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 601.5 / 570.6 / 594.9 ps | 605.6 / 560.3 / 596.4 ps | 594.8 / 567.9 / 595.2 ps |
-| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | 62.9 ps (top clk_q) | all met (top clk_q 51.5 ps) | all met (top clk_q 53.2 ps at FF) |
-| idle power, top, SS | 15% | 15.4% | 15.2% | 14.6% (1.797 of 12.333 mW) | 14.5% (1.793 of 12.341 mW) |
+| sign-off | SIGNOFF PASS | PASS | PASS (30 groups) | FAIL (clocks: clk_f port-register skew at FF 46.5 ps against 45.2 ps) | FAIL (slack); stopped after 22 groups |
+| top setup, sign-off | met | +15.3 ps | +13.3 ps | +7.7 ps | -19.4 ps |
+| top hold, sign-off | met | +14.1 ps | +4.8 ps | +8.5 ps | met (the slack group's hold items) |
+| flat setup, own check | met | -19.8 ps | +11.4 ps | -5.7 ps | -23.0 ps |
+| flat hold, own check (func / shift, FF) | met | -32.5 / -48.7 ps | -9.7 / -7.2 ps (DAC ports) | +7.5 / +7.5 ps | +7.5 / +7.5 ps |
+| partition budget groups | none missed | 11 | 11 | 17 | 15 |
+| skew clk_f / clk_h / clk_q, SS | 100 ps | 70.7 / 63.4 / 113.4 ps | 81.8 / 69.0 / 71.2 ps | 67.2 / 59.0 / 57.9 ps | 56.6 / 50.5 / 45.1 ps |
+| skew clk_f / clk_h / clk_q, FF | 100 ps | not listed | 111.1 / 83.3 / 82.5 ps | 88.4 / 73.2 / 63.5 ps | 75.5 / 83.2 / 73.5 ps |
+| insertion clk_f / clk_h / clk_q, SS | 595 / 714 / 714 ps | 675.6 / 687.7 / 723.1 ps | 594.8 / 567.9 / 595.2 ps | 616.0 / 578.2 / 617.5 ps | 593.2 / 568.2 / 595.2 ps |
+| crossing windows | 60 ps | 68.0 ps (u_phase3 clk_q) | all met (top clk_q 53.2 ps at FF) | top clk_f and clk_h at FF 63.0 ps | top clk_f and clk_h at FF 68.2 ps |
+| idle power, top, SS | 15% | 15.4% | 14.5% (1.793 of 12.341 mW) | 14.5% (1.820 of 12.517 mW) | 14.8% (1.873 of 12.657 mW) |
 | scan shift, 17 chains | pass | pass | pass | pass | pass |
 
-`top-route-14` and `top-route-15` are signed off. For `top-route-14`,
-`signoff run signoff/thetford_dpd.toml` in the main work folder, beside `phase-signoff-4`'s passing run, ended
-`SIGNOFF PASS thetford_dpd: 30 passed` (slack, clocks, electrical, routing,
-DRC, LVS, static drop 1.35%, bench 16 of 16, gate-level simulation,
-equivalence, mutants, levels, record). The 41 files that its report lists
-carry the SHA-256 sums of commit 92715cc's files and of that run's build.
-An earlier run in a checkout and work folder of its own passed 28 groups
-and failed levels, for want of the partition's run in that folder. The
-partition stays at SIGNOFF PASS (`phase-signoff-4`). SLVT (14.5% top in
-`top-route-15`) and utilization pass.
-
-`top-cts-8` (cf13580) aims the clk_f trunk 15 ps ahead of the divided
-clocks, as a mean of SS and FF, where the own window tables of
-`top-route-14` had every partition's clk_f flops latest at both corners.
-At global route it moved the partition clk_f pins 15.0 ps earlier at SS
-and 8.8 ps at FF with the divided clocks within 0.8 ps, no overflow and
-clk_f setup +3.7 ps. `top-route-16` ran the whole flow of cf13580, main's
-flow, from that tree: the clk_f insertion is met (594.8 ps), with idle
-power and every window, and the FF misses of the RVT pads grew (clk_f skew
-111.1 ps at FF, flat hold -9.7 ps at the DAC ports, 11 budget groups). Its
-sign-off run in the main work folder passed 10 groups, slack among them,
-and was then ended by the kernel for want of memory beside the own checks,
-so it has no verdict; `top-route-15` is main's latest signed-off top.
+`top-route-17` and `top-route-18` ran the routed repair and the later
+stages on copies of `top-route-16`'s routed database, each in a checkout
+and work folder of its own; in both the repair's insert step ran on its
+own on the stage's plans and the stage's hash was then written from its
+inputs (run records). The partition stays at SIGNOFF PASS
+(`phase-signoff-4`). SLVT and utilization pass in every run.
 
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
-bae7dd9 (17 min, beside the routed repair of `top-route-14`), 5fb49c2
-(18 min, beside `top-route-14`'s sign-off run in the main work folder) and
-495c157 (23 min, beside the routed repair of `top-route-16`).
+bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min)
+and 7a308d5 (22 min, beside the routed repair of `top-route-18` and the sign-off of `top-route-17`).
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-16`, `top-route-15`, `top-cts-8`, `top-route-14`, `top-route-13`, `top-cts-7`,
-`top-route-11`, `phase-signoff-4` and *top-route-8 traced* give the causes.
+`top-route-18`, `top-route-17`, `top-route-16`, `top-route-15`,
+`top-cts-8`, `top-route-14`, `top-route-13`, `top-cts-7`, `top-route-11`,
+`phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- The clock pads in RVT (`top-route-15`, `top-route-16`) are matched to
-  their targets at SS and fall behind the SLVT trees at FF: clk_f skew
-  102.3 and 111.1 ps at FF, flat hold down to -9.7 ps (func) and -7.2 ps
-  (shift) at FF on DAC output ports, and six or seven minimum budgets at
-  FF. They save 131 uW of idle power (14.6% against
-  15.2%). Pads that track the trees at both corners, or SLVT pads with idle
-  power cut elsewhere, are the next step; neither has run.
-- 11 partition budget groups miss in `top-route-16` (9 in
-  `top-route-15`): the FF minimums above, the `rst_h` maximum of
-  `u_phase7` (1232.3 against 1200 ps), `out_*` of `u_phase0` (739.8
-  against 710 ps), and `ring_out_*` of `u_phase3` and `ring_in_*` of
-  `u_phase4` (711.3 against 650 ps and 244.4 against 180 ps: the two budgets add up to 830 of the 904 ps cycle and
-  leave nothing for the 140 um hop between them). The ring budgets need the
-  partition's own ring paths shortened, which is a partition rebuild.
-- clk_f insertion: met by 0.2 ps in `top-route-16` (594.8 ps) with the
-  trunk offset of `top-cts-8`; 605.6 ps in `top-route-15`. The latest flop
-  is a reset copy behind RVT pads in both.
-- `top-route-16` has no sign-off verdict yet.
+- Main's flow (e1aecc6) has not been run whole. Its routed repair plan
+  differs from `top-route-18`'s in the shift-mode hold list only; the
+  insert step's counting on `top-route-18`'s plans with it lists 10 scan
+  endpoints for hold cells instead of 232. Its run and sign-off are next.
+- The top's clk_f and clk_h window at FF (63.0 and 68.2 ps in
+  `top-route-17` and `top-route-18`): the ungated clk_h roots stay 64 to
+  66 ps early at FF, since they take no swaps. Swaps there cost idle
+  power on a never-gated clock.
+- Partition budget groups (15 in `top-route-18`): the `out_*` minimums at
+  `u_phase4` to `u_phase7` and the `ring_out_*` minimum at `u_phase7` are
+  hold requirements of the top's capturing registers, which need min delay
+  planned against the budget once those registers clock with the
+  partitions; the ring hop from `u_phase3` to `u_phase4` (the two budgets
+  add up to 830 of the 904 ps cycle and leave nothing for the 140 um hop)
+  needs a partition rebuild; the `out_*` maximum of `u_phase0`, the
+  `ctl_swap_*` maximum of `u_phase0`, the `rst_h` maximum of `u_phase7`
+  (a reset net of weak buffers with 150 ps slews) and the `rst_f` minimums
+  at FF miss as in `top-route-16`.
+- The tree stage pads the register leads against estimates that give them
+  about twice their extracted capacitance; the drift grows with the lead's
+  length (-38 to -47 ps on the `u_gather` leads, within 3 ps beside the
+  clock unit). A correction there would leave the routed repair less to do.
 - The `ctl_take` strobes change every clk_f cycle while the partitions'
   clock is gated, and they cannot be held there without a change inside the
   partition.
@@ -217,9 +226,7 @@ Every miss stands in `signoff/pending` with its figure; the records of
   they are.
 - The constraints refer port delays to the register nearest the mean clock
   arrival. In the flow and in sign-off the partitions are views, so the
-  top's registers alone set that mean; flat, the partitions' flops do, and
-  the DAC ports' hold differs by more than 40 ps between the two
-  (`top-route-13`).
+  top's registers alone set that mean; flat, the partitions' flops do.
 - The flow's tree-stage shift repair and stage reports still read the
   platform's clock gate views.
 - `doc/pins.rst` and the integration guide describe the hand-off of
