@@ -186,8 +186,9 @@ inputs (run records). The partition stays at SIGNOFF PASS
 (`phase-signoff-4`). SLVT and utilization pass in every run.
 
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
-bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min)
-and 7a308d5 (22 min, beside the routed repair of `top-route-18` and the sign-off of `top-route-17`).
+bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min),
+7a308d5 (22 min, beside the routed repair of `top-route-18` and the sign-off of `top-route-17`)
+and cb4769f (25 min, beside the own checks of `top-route-18`; the head after it adds only this line).
 
 ## Open items
 
