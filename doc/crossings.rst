@@ -20,7 +20,8 @@ asynchronous inputs go through two-stage synchronizers or carry data that a
 synchronized handshake qualifies.
 
 This report lists every crossing at both levels, what sign-off found and
-what the own window check measured. Both levels are signed off. The top's
+what the own window check measured. The design is not signed off; both
+levels ended ``SIGNOFF PASS`` in the runs named here. The top's
 figures come from ``top-route-9``, except the clock arrivals at the
 partition pins, which come from ``top-route-9``'s final clock report. The
 partition's figures come from ``phase-signoff-3``, and the release run
@@ -103,8 +104,9 @@ buffer cross among the three synchronous clocks.
      - ``u_registers.delay_a``, ``u_registers.delay_b`` into
        ``u_gather.delay_a_f``, ``u_gather.delay_b_f``
      - The DELAY fields are retimed once on clk_f. A new delay applies
-       within 4 clk_f cycles of the write's acknowledge, and up to
-       ``|new - old|`` samples are repeated or skipped across the change.
+       from the second clk_f edge after the clk_q edge that performs the
+       write, before ``cfg_ack`` rises, and up to ``|new - old|`` samples
+       are repeated or skipped across the change.
    * - clk_f to clk_q
      - ``u_clock.drain_open`` and ``u_reset.u_sync_f.stage2`` into
        ``u_cfg.cfg_rdata[7]``

@@ -11,9 +11,11 @@ registers are given in *Thetford-DPD specification* and *Thetford-DPD
 interface*. This guide gives what you need to place, clock, start, test and
 supply the block.
 
-Both levels are signed off. The partition's sign-off run
-(``phase-signoff-3``) and the top's (``top-route-9``) ended ``SIGNOFF PASS``
-in both modes. The own checks on the top still miss flat timing, clk_q
+The design is not signed off: no ``make signoff`` has yet ended with
+``SIGNOFF PASS`` at both levels and every own check passing. The
+partition's sign-off run (``phase-signoff-3``) and the top's
+(``top-route-9``) ended ``SIGNOFF PASS`` in both modes. The own checks on
+the top still miss flat timing, clk_q
 skew, clk_f and clk_q insertion, three partitions' clk_q crossing windows
 and idle power, which are listed under `Known misses`_. The figures below
 come from ``top-route-9`` and ``phase-signoff-3`` unless a table names
@@ -332,9 +334,9 @@ view (see `SRAM views`_). The scan inputs into the partitions keep at least
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Each partition was signed off against port budgets derived from the top's
-floorplan. They count from the mean clock arrival at the partition's
-registers.
+Each partition ended ``SIGNOFF PASS`` against port budgets derived from
+the top's floorplan. They count from the mean clock arrival at the
+partition's registers.
 
 .. table:: Partition port budgets, ``phase-signoff-4``
 
@@ -441,7 +443,8 @@ of ``top-route-9``, and every chain passed.
    ================  ========================================================================
 
 Shift at 100 MHz with ``scan_mode`` and ``scan_en`` high, and hold every
-``scan_in`` low outside shift. Change ``scan_mode`` only while clk_f is low.
+``scan_in`` low outside shift. Drive ``clk_cfg`` in phase with ``clk_f`` in
+shift mode. Change ``scan_mode`` only while clk_f is low.
 The dividers and the counter that runs ahead of them hold chain data after
 a shift, so leave shift mode with ``rst_n`` low and start the block again as
 `Start-up and resets`_ describes. The minimum reset lengths are the same in both modes.

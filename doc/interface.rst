@@ -8,9 +8,9 @@ formats and the pipeline are in *Thetford-DPD specification*.
 Top-level ports
 ---------------
 
-========================  =====  =====  =======  ============================================================
+========================  =====  =====  =======  ====================================================================================
 port                      dir    edge   clock    meaning
-========================  =====  =====  =======  ============================================================
+========================  =====  =====  =======  ====================================================================================
 ``clk_f``                 in     north           1,105.92 MHz clock
 ``clk_cfg``               in     north           100 MHz register port clock, asynchronous
 ``sync``                  in     north  async    divider alignment, rising edge
@@ -40,8 +40,8 @@ port                      dir    edge   clock    meaning
 ``cfg_addr[11:0]``        in     south  clk_cfg  byte address
 ``cfg_wdata[31:0]``       in     south  clk_cfg  write data
 ``cfg_ack``               out    south  clk_cfg  acknowledge
-``cfg_rdata[31:0]``       out    south  clk_cfg  read data, valid while ``cfg_ack`` is high
-========================  =====  =====  =======  ============================================================
+``cfg_rdata[31:0]``       out    south  clk_cfg  read data, loaded on clk_q while ``cfg_ack`` is low, valid while ``cfg_ack`` is high
+========================  =====  =====  =======  ====================================================================================
 
 Sample ``i`` of ``up_data`` is stream sample ``16g+i`` of group ``g``, and
 lane ``i`` of a DAC word is stream sample ``8k+i``. Ports on clk_h and clk_q
@@ -113,18 +113,18 @@ address    name       access  fields
 
 STATUS fields:
 
-=====  ===================  ================================================
+=====  ===================  =============================================================================================
 bit    name                 meaning
-=====  ===================  ================================================
+=====  ===================  =============================================================================================
 0      ``load_busy``        a load is pending or running
 1      ``swap_pending_a``   a swap of branch a is armed and has not fired
 2      ``swap_pending_b``   a swap of branch b is armed and has not fired
-3      ``capture_pending``  a capture is armed and waits for a slot start
+3      ``capture_pending``  a capture is armed and has not started (it waits for a readout to end, then for a slot start)
 4      ``capture_busy``     a capture is writing the buffer
 5      ``capture_done``     a capture has finished since the last arm
 6      ``readout_busy``     a readout is pending or running
 7      ``clock_on``         the gated clk_f branch is running
-=====  ===================  ================================================
+=====  ===================  =============================================================================================
 
 All registers reset to zero, except ID. ACTIVE is zero after reset although
 the active banks then hold zero coefficients, not set 0.
@@ -151,38 +151,45 @@ Swaps are armed by writing SWAP. An armed swap fires at the first slot start
 after it is armed and after any load of its branch has finished: the active
 banks of that branch load the shadow banks on the clk_f edge at which the
 slot's first sample reaches the coefficient multiply, in every partition at
-once. ACTIVE then shows the set of the last load of that branch.
+once. ACTIVE then shows the set of the last load of that branch since the
+reset, or zero if there was none.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=====================================================  ==================================================================================
-case                                                   outcome
-=====================================================  ==================================================================================
-stream write to the set that a load is reading         loads have priority. Beats accepted before the LOAD write is acknowledged are in
-                                                       the library before the load reads it. ``adapt_in_ready`` is low from then until
-                                                       the load's last library read, and later beats do not reach this load's shadows
-swap armed during a load                               the swap waits for the load's last shadow write, then fires at the next slot start
-LOAD written while a swap of its branch is pending     the load waits until that swap has fired, so the pending set is not changed
-LOAD written while a load is busy                      the second LOAD is ignored; read STATUS before writing LOAD
-SWAP written while a swap of that branch is pending    no effect; one swap fires
-slot start with a swap armed less than 8 clk_f         the swap fires at this slot start or the next one
+============================================================  ==================================================================================
+case                                                          outcome
+============================================================  ==================================================================================
+stream write to the set that a load is reading                loads have priority. Beats accepted up to the clk_q edge that performs the LOAD
+                                                              write, after which ``adapt_in_ready`` falls, are in the library before the load
+                                                              reads it. ``adapt_in_ready`` is low from then until the load's last library read,
+                                                              and later beats do not reach this load's shadows
+swap armed while a load of its branch is pending or running   the swap waits for the load's last shadow write, then fires at the next slot
+                                                              start. A load waits only for the swaps pending when it is written; a later swap
+                                                              of its branches waits for the load
+LOAD written while a swap of its branch is pending            the load waits until that swap has fired, so the pending set is not changed
+LOAD written while a load is busy                             the second LOAD is ignored and LOAD keeps its value; read STATUS before writing
+                                                              LOAD
+SWAP written while a swap of that branch is pending           no effect; one swap fires
+slot start with a swap armed less than 8 clk_f                the swap fires at this slot start or the next one
 cycles before its first group is captured
-DELAY written while samples flow                       the new delay applies from a clk_f cycle within 4 clk_f cycles of the write's
-                                                       acknowledge. Across the change, up to ``|new - old|`` samples of that branch are
-                                                       repeated or skipped, and every other sample is correct
-CAPTURE written during a readout                       the capture waits until the readout has sent its last word, then for a slot start
-READOUT written while a capture is pending or busy     the readout waits until the capture has finished
-READOUT written during a readout                       no effect
-CAPTURE written while a capture is pending or busy     no effect
-``sync`` rising during a burst                         held clk_f cycles give zero words with valid low (see the specification)
-=====================================================  ==================================================================================
+DELAY written while samples flow                              the new delay applies from the second clk_f edge after the clk_q edge that
+                                                              performs the write, before ``cfg_ack`` rises. Across the change, up to
+                                                              ``|new - old|`` samples of that branch are repeated or skipped, and every other
+                                                              sample is correct
+CAPTURE written during a readout                              the capture waits until the readout has sent its last word, then for a slot start
+READOUT written while a capture is pending or busy            the readout waits until the capture has finished
+READOUT written during a readout                              no effect
+CAPTURE written while a capture is pending or busy            no effect
+``sync`` rising during a burst                                held clk_f cycles give zero words with valid low (see the specification)
+============================================================  ==================================================================================
 
 Input stream (library writes)
 -----------------------------
 
 ``adapt_in_ready`` is low while the clk_q logic is in reset, for two more
-clk_q cycles after that, and while a load reads the library. It falls at the
+clk_q cycles after that, and from a LOAD write until that load's last library
+read, also while the load waits for a pending swap. It falls at the
 second clk_q edge after ``rst_n`` falls and rises at the fourth after
 ``rst_n`` rises (one edge later for an edge inside the synchronizer's setup
 window). Otherwise it is high, and one beat is taken per clk_q cycle.
@@ -226,7 +233,10 @@ it once the block is ready. ``phase_h`` and ``phase_q`` keep running through
 
 From the fifth clk_f edge after ``rst_n`` falls, through the reset and until
 the words of the first valid group after it, both DAC outputs carry zero data
-with valid low. After ``rst_n`` the library and capture SRAMs hold their
+with valid low. The words of the first four clk_f edges after ``rst_n`` falls
+are free. Groups up to the second clk_h edge after ``rst_n`` rises are taken
+as invalid, so the first group taken is the one at the third clk_h edge (one
+edge later when the release lands in the synchronizer's setup window). After ``rst_n`` the library and capture SRAMs hold their
 contents, and all shadow and active banks hold zero coefficients, so the
 outputs are zero until a load and a swap.
 

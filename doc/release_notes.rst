@@ -33,8 +33,9 @@ top own checks                             scan shift passes; the timing, skew,
                                            checks miss (below)
 =========================================  ======================================
 
-Both levels are signed off under the release bars. ``make signoff``
-exited non-zero, because two of its 11 items, the own top checks, failed.
+Both levels ended ``SIGNOFF PASS`` under the release bars, but the release
+is not signed off: ``make signoff`` exited non-zero, because two of its 11
+items, the own top checks, failed.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~

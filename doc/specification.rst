@@ -213,8 +213,8 @@ ASAP7 scan flip-flop has an asynchronous reset.
 clk_q reset and ``cfg_ack`` by the registered clk_cfg reset, in the same
 cycle in which the synchronous resets act. No port accepts or offers a
 transfer while the logic behind it is in reset, and every port signal
-changes only just after an edge of its own clock, also when a reset input
-falls. A beat at a clk_q edge before the clk_q logic enters reset is taken
+except ``cfg_rdata`` changes only just after an edge of its own clock, also
+when a reset input falls. A beat at a clk_q edge before the clk_q logic enters reset is taken
 and written to the library as usual.
 
 The clk_f reset passes one more register on the gated clk_f before it
@@ -301,8 +301,8 @@ flag, which travels with the first group of each slot in step with the
 partitions' pipeline.
 
 A swap fires only after the load that it follows has written its last shadow
-word, and a load never starts while a swap of its branch is pending, so a
-slot never mixes two sets. A load that is written while such a swap is armed
+word, and a load never starts while a swap of its branch armed before the
+load's write is pending, so a slot never mixes two sets. A load that is written while such a swap is armed
 waits, with ``load_busy`` high, until the swap has fired, wherever the write
 lands against the slot start.
 
@@ -513,7 +513,8 @@ Every flip-flop is on a scan chain. Each partition has two chains
 chains to its own ports. No flip-flop has an asynchronous reset. No chain
 ends on a synchronizer's first stage, and a lockup latch joins chains that
 cross clock trees. Shift runs at 100 MHz with
-``scan_mode`` and ``scan_en`` high.
+``scan_mode`` and ``scan_en`` high. Drive ``clk_cfg`` in phase with
+``clk_f`` in shift mode.
 
 With ``scan_mode`` high and ``scan_en`` low the block captures. clk_h and
 clk_q are then the clk_f pin itself, so every flip-flop takes its data at
