@@ -41,9 +41,12 @@ module top_capture (
     wire readout_running = read_active || out_valid;
 
     // Write groups on the gated clk_h
-    // While pending, every group is written to address 0, so no path runs from up_slot to the SRAM enables.
+    // A capture writes from its slot-start group on, and never at an edge where rst_h acts.
+    // The address is on the write side from the arm on, so up_slot reaches only the enables.
     reg  [7:0] write_address;
-    wire       writing = (capture_pending && !readout_running) || capture_busy;
+    wire       write_side    = (capture_pending && !readout_running) || capture_busy;
+    wire       capture_start = capture_pending && !readout_running && up_valid && up_slot;
+    wire       writing       = (capture_start || capture_busy) && !rst_h;
 
     always @(posedge clk_h_capture) begin
         if (rst_h) begin
@@ -55,7 +58,7 @@ module top_capture (
             if (arm_held && !capture_pending && !capture_busy) begin
                 capture_pending <= 1'b1;
                 capture_done    <= 1'b0;
-            end else if (capture_pending && !readout_running && up_valid && up_slot) begin
+            end else if (capture_start) begin
                 capture_pending <= 1'b0;
                 capture_busy    <= 1'b1;
                 write_address   <= 8'd1;
@@ -72,7 +75,7 @@ module top_capture (
     end
 
     // Store one 64-bit slice per SRAM
-    wire [7:0]   sram_address = writing ? write_address : read_address;
+    wire [7:0]   sram_address = write_side ? write_address : read_address;
     wire [383:0] group_data   = up_data & {384{up_valid}};
     wire [383:0] bank_data;
 

@@ -466,6 +466,99 @@
     expect_status(8'h20, 8'h78, "readout done");
     if (capture_count != 2 || readout_count != 2)
       fail("bench: captures or readouts missing");
+
+    test_retain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Capture buffer kept over rst_n while a capture waits for its slot start
+
+  // Fill the buffer from a slot-start group and check that the capture ends
+  task automatic retain_capture(input string what);
+    int start_count;
+    start_count = capture_count;
+    write_register(REG_CAPTURE, 32'h1);
+    wait_cycles(20);
+    expect_status(8'h08, 8'h78, {what, ": capture pending"});
+    send_idle(3);
+    send_burst(280, 1);
+    wait_drained();
+    expect_status(8'h20, 8'h78, {what, ": capture done"});
+    if (capture_count != start_count + 1)
+      fail({"bench: capture did not complete (", what, ")"});
+    for (int address = 0; address < 256; address++)
+      if (!capture_known[address])
+        fail($sformatf("bench: address %0d not known after a full capture (%s)", address, what));
+  endtask
+
+  // Arm a capture that no slot start follows
+  task automatic retain_arm(input string what);
+    write_register(REG_CAPTURE, 32'h1);
+    wait_cycles(20);
+    expect_status(8'h08, 8'h78, {what, ": second capture pending"});
+  endtask
+
+  // After the ready time read the whole buffer, which the bench compares word by word
+  task automatic retain_readout(input string what);
+    int start_count;
+    wait ($realtime >= ready_time);
+    wait_cycles(2);
+    expect_status(8'h00, 8'h78, {what, ": no capture after rst_n"});
+    start_count = readout_count;
+    out_ready_percent = 100;
+    write_register(REG_READOUT, 32'h1);
+    wait_readout_done(20000);
+    if (readout_count != start_count + 1)
+      fail({"bench: readout did not complete (", what, ")"});
+  endtask
+
+  task automatic test_retain();
+    group_t item;
+    realtime fall;
+
+    // invalid groups with a random up_slot while the second capture waits
+    note("rst_n while a capture waits, invalid groups");
+    retain_capture("invalid groups");
+    idle_noise = 1;
+    retain_arm("invalid groups");
+    wait_cycles(100);
+    pulse_reset(0, 0);
+    idle_noise = 0;
+    retain_readout("invalid groups");
+
+    // valid groups without a slot start while the second capture waits
+    note("rst_n while a capture waits, valid groups");
+    retain_capture("valid groups");
+    retain_arm("valid groups");
+    auto_slot_period = 0;
+    auto_fill = 1;
+    wait_cycles(100);
+    assert_rst_n();
+    auto_fill = 1;
+    #((RESET_CYCLES + 2) * period_ns);
+    release_rst_n();
+    retain_readout("valid groups");
+    auto_fill = 0;
+
+    // a slot-start group at the clk_h edge at which the clk_h reset acts:
+    // rst_n falls just after clk_h edge 0, the synchronizer takes it at
+    // edges 1 and 2, and the reset acts at edge 3, which takes the slot start
+    note("rst_n while a capture waits, slot start at the edge where the reset acts");
+    retain_capture("slot start at the reset edge");
+    retain_arm("slot start at the reset edge");
+    wait_cycles(50);
+    do @(edge_done); while (!h_launch || reset_h);
+    assert_rst_n();
+    fall = $realtime;
+    send_idle(2);
+    item = valid_group(1'b1);
+    group_queue.push_back(item);
+    do @(edge_done); while (!reset_h);
+    if (!(h_launch && up_valid && up_slot))
+      fail("bench: the clk_h reset did not act at the edge of the slot-start group");
+    #(fall + (RESET_CYCLES + 2) * period_ns - $realtime);
+    release_rst_n();
+    retain_readout("slot start at the reset edge");
   endtask
 
   // ---------------------------------------------------------------------------
