@@ -8,40 +8,40 @@ formats and the pipeline are in *Thetford-DPD specification*.
 Top-level ports
 ---------------
 
-========================  =====  =====  =======  ====================================================================================
-port                      dir    edge   clock    meaning
-========================  =====  =====  =======  ====================================================================================
-``clk_f``                 in     north           1,105.92 MHz clock
-``clk_cfg``               in     north           100 MHz register port clock, asynchronous
-``sync``                  in     north  async    divider alignment, rising edge
-``rst_n``                 in     north  async    reset of the clk_f, clk_h and clk_q logic, active low
-``rst_cfg_n``             in     south  async    reset of the register port front end, active low
-``phase_h``               out    north  clk_f    high in the clk_f cycle that ends on a clk_h rising edge
-``phase_q``               out    north  clk_f    high in the clk_f cycle that ends on a clk_q rising edge
-``scan_mode``             in     north           shift mode: dividers bypassed, gates open, resets direct
-``scan_en``               in     north           scan shift enable
-``scan_in[16:0]``         in     varies          scan chain inputs, held low by the tester outside shift
-``scan_out[16:0]``        out    varies          scan chain outputs, low while ``scan_en`` is low
-``up_data[383:0]``        in     west   clk_h    16 samples, sample ``i`` at ``24i+23:24i``, I above Q
-``up_valid``              in     west   clk_h    group valid; an invalid group is taken as zero
-``up_slot``               in     west   clk_h    first group of a transmit slot
-``dac_a_data[223:0]``     out    east   clk_f    branch a, sample ``i`` at ``28i+27:28i``, I above Q
-``dac_a_valid``           out    east   clk_f    branch a word valid
-``dac_b_data[223:0]``     out    east   clk_f    branch b, as branch a
-``dac_b_valid``           out    east   clk_f    branch b word valid
-``adapt_in_data[63:0]``   in     south  clk_q    library word
-``adapt_in_valid``        in     south  clk_q    input stream valid
-``adapt_in_ready``        out    south  clk_q    input stream ready
-``adapt_out_data[63:0]``  out    south  clk_q    capture readout word
-``adapt_out_valid``       out    south  clk_q    output stream valid
-``adapt_out_ready``       in     south  clk_q    output stream ready
-``cfg_req``               in     south  clk_cfg  request
-``cfg_we``                in     south  clk_cfg  write (1) or read (0)
-``cfg_addr[11:0]``        in     south  clk_cfg  byte address
-``cfg_wdata[31:0]``       in     south  clk_cfg  write data
-``cfg_ack``               out    south  clk_cfg  acknowledge
-``cfg_rdata[31:0]``       out    south  clk_cfg  read data, loaded on clk_q while ``cfg_ack`` is low, valid while ``cfg_ack`` is high
-========================  =====  =====  =======  ====================================================================================
+========================  =====  ======  =======  ====================================================================================
+port                      dir    edge    clock    meaning
+========================  =====  ======  =======  ====================================================================================
+``clk_f``                 in     north            1,105.92 MHz clock
+``clk_cfg``               in     north            100 MHz register port clock, asynchronous
+``sync``                  in     north   async    divider alignment, rising edge
+``rst_n``                 in     north   async    reset of the clk_f, clk_h and clk_q logic, active low
+``rst_cfg_n``             in     south   async    reset of the register port front end, active low
+``phase_h``               out    north   clk_f    high in the clk_f cycle that ends on a clk_h rising edge
+``phase_q``               out    north   clk_f    high in the clk_f cycle that ends on a clk_q rising edge
+``scan_mode``             in     north            shift mode: dividers bypassed, gates open, resets direct
+``scan_en``               in     north            scan shift enable
+``scan_in[16:0]``         in     varies           scan chain inputs, held low by the tester outside shift
+``scan_out[16:0]``        out    varies           scan chain outputs, low while ``scan_en`` is low
+``up_data[383:0]``        in     west    clk_h    16 samples, sample ``i`` at ``24i+23:24i``, I above Q
+``up_valid``              in     west    clk_h    group valid; an invalid group is taken as zero
+``up_slot``               in     west    clk_h    first group of a transmit slot
+``dac_a_data[223:0]``     out    east    clk_f    branch a, sample ``i`` at ``28i+27:28i``, I above Q
+``dac_a_valid``           out    east    clk_f    branch a word valid
+``dac_b_data[223:0]``     out    east    clk_f    branch b, as branch a
+``dac_b_valid``           out    east    clk_f    branch b word valid
+``adapt_in_data[63:0]``   in     south   clk_q    library word
+``adapt_in_valid``        in     south   clk_q    input stream valid
+``adapt_in_ready``        out    south   clk_q    input stream ready
+``adapt_out_data[63:0]``  out    south   clk_q    capture readout word
+``adapt_out_valid``       out    south   clk_q    output stream valid
+``adapt_out_ready``       in     south   clk_q    output stream ready
+``cfg_req``               in     south   clk_cfg  request
+``cfg_we``                in     south   clk_cfg  write (1) or read (0)
+``cfg_addr[11:0]``        in     south   clk_cfg  byte address
+``cfg_wdata[31:0]``       in     south   clk_cfg  write data
+``cfg_ack``               out    south   clk_cfg  acknowledge
+``cfg_rdata[31:0]``       out    south   clk_cfg  read data, loaded on clk_q while ``cfg_ack`` is low, valid while ``cfg_ack`` is high
+========================  =====  ======  =======  ====================================================================================
 
 Sample ``i`` of ``up_data`` is stream sample ``16g+i`` of group ``g``, and
 lane ``i`` of a DAC word is stream sample ``8k+i``. Ports on clk_h and clk_q
