@@ -20,8 +20,8 @@ asynchronous inputs go through two-stage synchronizers or carry data that a
 synchronized handshake qualifies.
 
 This report lists every crossing at both levels, what sign-off found and
-what the own window check measured. The design is not signed off; both
-levels ended ``SIGNOFF PASS`` in the runs named here. The top's
+what the own window check measured. The design is not signed off,
+although both levels ended ``SIGNOFF PASS`` in the runs named here. The top's
 figures come from ``top-route-9``, except the clock arrivals at the
 partition pins, which come from ``top-route-9``'s final clock report. The
 partition's figures come from ``phase-signoff-3``, and the release run
@@ -56,8 +56,9 @@ clock, and clk_h and clk_q never meet.
      - The shadow banks load library words on clk_q. The active banks copy
        them on ``ctl_swap_a`` or ``ctl_swap_b`` at one clk_f edge. A swap
        fires only after the load's last shadow write, and a load never
-       starts while a swap of its branch is pending, so the shadow bank
-       holds still whenever the strobe can come.
+       starts while a swap of its branch armed before the load's write is
+       pending, so the shadow bank holds still whenever the strobe can
+       come.
 
 The synchronous resets ``rst_f``, ``rst_h`` and ``rst_q`` each arrive on the
 clock of the logic they reset. Two scan lockup latches join the partition's

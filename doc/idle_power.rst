@@ -14,8 +14,8 @@ standard-cell power in a receive slot with transmission off and clk_q
 running, and limits it to 15% of the power at full load, both taken from
 the workload run of the testbench. The own idle-power check measures it on
 the routed netlist of each level. This report gives its figures at both
-levels. The design is not signed off; both levels ended ``SIGNOFF PASS``
-in the runs named here. The top's figures come from ``top-route-9``
+levels. The design is not signed off, although both levels ended
+``SIGNOFF PASS`` in the runs named here. The top's figures come from ``top-route-9``
 and the partition's from ``phase-signoff-3``, whose figures the
 release run ``release-1.0`` gave again. Each table names its run.
 

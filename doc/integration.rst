@@ -11,18 +11,23 @@ registers are given in *Thetford-DPD specification* and *Thetford-DPD
 interface*. This guide gives what you need to place, clock, start, test and
 supply the block.
 
-The design is not signed off: no ``make signoff`` has yet ended with
-``SIGNOFF PASS`` at both levels and every own check passing. The
+The design is not signed off, because no ``make signoff`` has yet ended
+with ``SIGNOFF PASS`` at both levels and every own check passing. The
 partition's sign-off run (``phase-signoff-3``) and the top's
 (``top-route-9``) ended ``SIGNOFF PASS`` in both modes. The own checks on
-the top still miss flat timing, clk_q
-skew, clk_f and clk_q insertion, three partitions' clk_q crossing windows
-and idle power, which are listed under `Known misses`_. The figures below
-come from ``top-route-9`` and ``phase-signoff-3`` unless a table names
-another run. Release 1.0 (commit d054c9e, run record *release-1.0*) built
-both levels again from a clean checkout to the same final netlists, and
-both ended ``SIGNOFF PASS`` under the release bars; the hand-off views of
-the release come from that run (*Thetford-DPD release notes*).
+the top still miss flat timing, clk_q skew, clk_f and clk_q insertion,
+three partitions' clk_q crossing windows and idle power, which are listed
+under `Known misses`_. The figures below come from ``top-route-9`` and
+``phase-signoff-3`` unless a table names another run. Release 1.0 (commit
+d054c9e, run record *release-1.0*) built both levels again from a clean
+checkout to the same final netlists, and both ended ``SIGNOFF PASS`` under
+the release bars. The hand-off views of the release come from that run
+(*Thetford-DPD release notes*).
+
+Since the release the capture buffer's SRAM enables take ``up_valid`` and
+``up_slot``, so that the buffer is written only by a capture that has
+started. The top has not yet been laid out and signed off with that change,
+and every top figure in this guide is of the earlier RTL.
 
 Block outline
 -------------

@@ -144,8 +144,8 @@ that LIB_PTR names and then increments ``LIB_PTR[7:0]``, wrapping from 255 to
 A write of LOAD with bit 8 or 9 set starts a load of set ``LOAD[6:0]`` into
 the shadow banks of the selected branches. ``load_busy`` is high from the
 write until the last shadow word is written, at most 8 clk_q cycles after the
-load starts. While a swap of one of its branches is pending the load waits,
-and ``load_busy`` stays high.
+load starts. While a swap of one of its branches that was armed before the
+LOAD write is pending, the load waits and ``load_busy`` stays high.
 
 Swaps are armed by writing SWAP. An armed swap fires at the first slot start
 after it is armed and after any load of its branch has finished: the active
@@ -168,11 +168,10 @@ swap armed while a load of its branch is pending or running   the swap waits for
                                                               start. A load waits only for the swaps pending when it is written; a later swap
                                                               of its branches waits for the load
 LOAD written while a swap of its branch is pending            the load waits until that swap has fired, so the pending set is not changed
-LOAD written while a load is busy                             the second LOAD is ignored and LOAD keeps its value; read STATUS before writing
-                                                              LOAD
+LOAD written while a load is busy                             the second LOAD is ignored and LOAD keeps its value. Read STATUS before
+                                                              writing LOAD
 SWAP written while a swap of that branch is pending           no effect; one swap fires
-slot start with a swap armed less than 8 clk_f                the swap fires at this slot start or the next one
-cycles before its first group is captured
+swap armed less than 8 clk_f cycles before a slot start       the swap fires at this slot start or the next one
 DELAY written while samples flow                              the new delay applies from the second clk_f edge after the clk_q edge that
                                                               performs the write, before ``cfg_ack`` rises. Across the change, up to
                                                               ``|new - old|`` samples of that branch are repeated or skipped, and every other
@@ -236,8 +235,8 @@ the words of the first valid group after it, both DAC outputs carry zero data
 with valid low. The words of the first four clk_f edges after ``rst_n`` falls
 are free. Groups up to the second clk_h edge after ``rst_n`` rises are taken
 as invalid, so the first group taken is the one at the third clk_h edge (one
-edge later when the release lands in the synchronizer's setup window). After ``rst_n`` the library and capture SRAMs hold their
-contents, and all shadow and active banks hold zero coefficients, so the
+edge later when the release lands in the synchronizer's setup window). After
+``rst_n`` the library and capture SRAMs hold their contents, and all shadow and active banks hold zero coefficients, so the
 outputs are zero until a load and a swap.
 
 Phase partition ports

@@ -214,8 +214,8 @@ clk_q reset and ``cfg_ack`` by the registered clk_cfg reset, in the same
 cycle in which the synchronous resets act. No port accepts or offers a
 transfer while the logic behind it is in reset, and every port signal
 except ``cfg_rdata`` changes only just after an edge of its own clock, also
-when a reset input falls. A beat at a clk_q edge before the clk_q logic enters reset is taken
-and written to the library as usual.
+when a reset input falls. A beat at a clk_q edge before the clk_q logic
+enters reset is taken and written to the library as usual.
 
 The clk_f reset passes one more register on the gated clk_f before it
 reaches the partitions, the wrap register and the swap unit. There is one
