@@ -17,16 +17,35 @@ in `runs/images/top_route_7_clk_f.png`.
 
 ## State
 
+The design is not signed off, because no `make signoff` has yet ended with
+SIGNOFF PASS at both levels and every own check passing. The partition ended
+SIGNOFF PASS in `phase-signoff-4` and again, rebuilt from main's files on a
+new machine, in the `make signoff` run `top-route-19` with the same figures.
+The top ended SIGNOFF PASS in `release-1.0`, `top-route-9` and
+`top-route-16`, all built from the RTL before commit ea21efc.
+
+Commit ea21efc changed the capture buffer's SRAM write enable. The buffer is
+now written only from a capture's slot-start group on, and never at the clk_h
+edge at which the clk_h reset acts, after a bench sequence showed address 0
+overwritten while a capture waited for its slot start and `rst_n` then
+cleared it. The top has been laid out at that RTL in `top-route-19` (a
+`make signoff` from ea21efc on an empty work folder) but is not signed off.
+Its sign-off run failed the electrical group on slew at three pins and was
+stopped after 14 groups, with slack, equivalence and crossings passed, and
+the own top checks have not run on it. Every top figure below comes from
+runs at the RTL before ea21efc.
+
+### Release 1.0
+
 Release 1.0 is commit d054c9e (*Thetford-DPD release notes*; run record
 `release-1.0`). One `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean
 checkout of that commit, with an empty build folder, rebuilt both levels
 to GDS in 5 h 36 min and ran each level's `signoff run --release` and
-every own check, 6 h 35 min in all: the partition ended SIGNOFF PASS (28
-groups) and the top SIGNOFF PASS (30 groups), so both levels are signed
-off under the release bars. `make handoff`, run beside the top's sign-off
-once its final stage had ended, wrote the hand-off views of both levels
-from that build. `make signoff` itself exited non-zero, because the own
-top checks miss targets (below).
+every own check, 6 h 35 min in all. The partition ended SIGNOFF PASS (28
+groups) and the top SIGNOFF PASS (30 groups) under the release bars, and
+`make signoff` exited non-zero because the own top checks miss targets
+(below). `make handoff`, run beside the top's sign-off once its final stage
+had ended, wrote the hand-off views of both levels from that build.
 
 The release run repeated the closure runs exactly: the partition's final
 netlist and parasitics are those of `phase-signoff-3` (partition files of
@@ -97,8 +116,8 @@ shift mode (the top's sign-off run of `release-1.0`: 16 of 16 bench runs,
 The table above stands for the release. Main has moved on, and its
 `make signoff` now builds the runs below.
 
-The partition was rebuilt and signed off again as `phase-signoff-4`
-(SIGNOFF PASS, 28 groups, setup +15.4 ps, hold +7.48 ps; own checks pass).
+The partition was rebuilt as `phase-signoff-4` and ended SIGNOFF PASS
+again (28 groups, setup +15.4 ps, hold +7.48 ps; own checks pass).
 Its divided clocks are padded with the top's leaf cell driving the clock
 pins, as in the top, its layout flow keeps 110 ps of hold margin from clk_h
 to clk_f, and five port budgets moved within its slack (`ring_in_*` minimum
@@ -138,9 +157,8 @@ RVT with an SLVT finish (8f101d3), a new route, and a routed repair
 (dae0e76) that also pads the top's clk_f flops at a crossing with a divided
 clock that arrive more than 50 ps ahead of the crossing's latest flop.
 `top-route-16` ran the whole flow of cf13580 from the tree of `top-cts-8`,
-which aims the clk_f trunk 15 ps ahead of the divided clocks. Both are
-signed off (SIGNOFF PASS, 30 groups), and `top-route-16` is main's latest
-signed-off top: setup +13.3 ps, hold +4.8 ps, clock slew 57.1 ps, drop
+which aims the clk_f trunk 15 ps ahead of the divided clocks. Both ended
+SIGNOFF PASS (30 groups), and `top-route-16` is the latest top to do so: setup +13.3 ps, hold +4.8 ps, clock slew 57.1 ps, drop
 1.35%, from a run on its own after a first run beside the own checks had
 been ended by the kernel for want of memory.
 
@@ -185,22 +203,41 @@ own on the stage's plans and the stage's hash was then written from its
 inputs (run records). The partition stays at SIGNOFF PASS
 (`phase-signoff-4`). SLVT and utilization pass in every run.
 
+`top-route-19` rebuilt both levels from ea21efc, the capture enable
+change, on a new machine with an empty work folder. The partition repeated
+`phase-signoff-4` exactly (SIGNOFF PASS, 28 groups, setup +15.4 ps, hold
++7.48 ps, own checks passed). The top ran main's whole flow, the routed
+repair with lead shifts included (107 pads, 108 swaps). The flow's final
+report gives +15.3 ps setup and +7.5 ps hold in the functional mode. Its
+sign-off run failed electrical on slew at three pins and was stopped after
+14 groups. The new enable path had +249.3 ps of setup at SS and +79.9 ps of
+hold at FF on the placed top.
+
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
 bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min),
 7a308d5 (22 min, beside the routed repair of `top-route-18` and the sign-off of `top-route-17`)
-and cb4769f (25 min, beside the own checks of `top-route-18`; the head after it adds only this line).
+cb4769f (25 min, beside the own checks of `top-route-18`) and ea21efc
+(28 min, beside the partition's route of `top-route-19`; the commits after
+it change documents, run records and `signoff/pending` only).
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-18`, `top-route-17`, `top-route-16`, `top-route-15`,
+`top-route-19`, `top-route-18`, `top-route-17`, `top-route-16`, `top-route-15`,
 `top-cts-8`, `top-route-14`, `top-route-13`, `top-cts-7`, `top-route-11`,
 `phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- Main's flow (e1aecc6) has not been run whole. Its routed repair plan
-  differs from `top-route-18`'s in the shift-mode hold list only; the
-  insert step's counting on `top-route-18`'s plans with it lists 10 scan
-  endpoints for hold cells instead of 232. Its run and sign-off are next.
+- The top at main's RTL (the capture enable of ea21efc), `top-route-19`.
+  Its sign-off run failed electrical on three slew pins, fed by nets that
+  the routed repair split half-way and that still miss 320 ps. The groups
+  after crossings and the own top checks have not run. The flow's final
+  report shows a shift-mode hold miss at FF (-36.3 ps, 132 endpoints) from
+  `adapt_in_data` to the library SRAMs' write data, which are not scan
+  endpoints and which the shift plan of e1aecc6 leaves out.
+- Main's flow (e1aecc6) has not been run whole through sign-off. Its
+  routed repair plan differs from `top-route-18`'s in the shift-mode hold
+  list only; the insert step's counting on `top-route-18`'s plans with it
+  lists 10 scan endpoints for hold cells instead of 232.
 - The top's clk_f and clk_h window at FF (63.0 and 68.2 ps in
   `top-route-17` and `top-route-18`): the ungated clk_h roots stay 64 to
   66 ps early at FF, since they take no swaps. Swaps there cost idle
