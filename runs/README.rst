@@ -402,10 +402,10 @@ parasitics and ideal clocks.
    * - ``top-route-19``
      - ea21efc (capture enable), ``make phase-views`` then ``make signoff`` on an empty work folder, both levels rebuilt
      - ``dpd_phase`` and ``thetford_dpd``
-     - partition sign-off and own checks; top final (GDS); top sign-off stopped after 14 groups
+     - partition sign-off and own checks; top final (GDS); top sign-off, 22 groups ended
      - partition +15.4 (sign-off); top +15.3 (flow's final report, clk_f SS)
      - 0.0 (flow's final report)
      - partition +7.48 (sign-off); top +7.5 (func, FF) and -36.3 (shift, FF, ``adapt_in_data`` to the library SRAMs, 132 endpoints) in the flow's final report
      - 0
      - 0 markers after the repair's route
-     - partition SIGNOFF PASS (28 groups), as ``phase-signoff-4``; top sign-off FAIL (electrical: slew at 3 pins), slack, equivalence and crossings passed; 107 lead pads and 108 pad swaps; own top checks not run
+     - partition SIGNOFF PASS (28 groups), as ``phase-signoff-4``; top sign-off FAIL (electrical: slew at 3 pins), 21 other groups passed (slack, clocks, equivalence, bench, gate-level simulation), 7 not ended; 107 lead pads and 108 pad swaps; own top checks not run

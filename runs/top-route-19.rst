@@ -100,16 +100,22 @@ functional hold slack is positive. The sign-off run does not time them
 ("mode shift only shifts scan chains, and was not searched").
 
 ``signoff run signoff/thetford_dpd.toml -j 7`` started at the final
-stage's end, beside the own checks, and was ended by the stop of the
-session after 14 groups::
+stage's end, beside the own checks. When the records were written, 22
+groups had ended, 8 minutes in::
 
     FAIL  electrical   7 of 13 items passed, 79 s
         fail slew/func/SS: 3 pins over; worst wire10372/A 0.3655 ns (at most 0.32), wire10222/A 0.3388 ns (at most 0.32)
     PASS  slack        36 of 36 items passed, 79 s
     PASS  crossings    9 of 9 items passed, 193 s
+    PASS  bench        16 of 16 items passed
+    PASS  clocks       22 of 22 items passed, 435 s
+    PASS  gatesim      24 of 24 items passed, 440 s
 
 Lock, size, structure, design, equivalence, parasitics, slack, corners,
-placement and crossings passed. Electrical failed on slew at three pins.
+placement, crossings, grid, bench, rtl, coverage, power, clocks,
+constrained, exceptions, macros, gatesim and sdc passed. Routing, LVS,
+IR, mutants, DRC, levels and record were still running and end with the
+session's stop. Electrical failed on slew at three pins.
 The two worst are the inputs of the buffers ``wire10372`` and
 ``wire10222``, whose nets (``eco_slew_net_31521477`` and
 ``eco_slew_net_31721479`` in the final netlist) come from the routed
@@ -137,8 +143,8 @@ Open
 ----
 
 - The top at ea21efc is not signed off. Its sign-off run failed
-  electrical on three slew pins behind the repair's half-way splits, and
-  the groups after crossings did not run.
+  electrical on three slew pins behind the repair's half-way splits.
+  Twenty-one other groups passed, and seven did not end.
 - The shift mode's hold at FF from ``adapt_in_data`` to the library SRAMs
   (-36.3 ps, 132 endpoints in the flow's report) needs hold cells that the
   shift plan now leaves out. The 85 ps between the shift reference register

@@ -30,8 +30,9 @@ edge at which the clk_h reset acts, after a bench sequence showed address 0
 overwritten while a capture waited for its slot start and `rst_n` then
 cleared it. The top has been laid out at that RTL in `top-route-19` (a
 `make signoff` from ea21efc on an empty work folder) but is not signed off.
-Its sign-off run failed the electrical group on slew at three pins and was
-stopped after 14 groups, with slack, equivalence and crossings passed, and
+Its sign-off run failed the electrical group on slew at three pins, 21
+other groups passed (slack, clocks, equivalence, bench and gate-level
+simulation among them), seven did not end before the session's stop, and
 the own top checks have not run on it. Every top figure below comes from
 runs at the RTL before ea21efc.
 
@@ -209,8 +210,8 @@ change, on a new machine with an empty work folder. The partition repeated
 +7.48 ps, own checks passed). The top ran main's whole flow, the routed
 repair with lead shifts included (107 pads, 108 swaps). The flow's final
 report gives +15.3 ps setup and +7.5 ps hold in the functional mode. Its
-sign-off run failed electrical on slew at three pins and was stopped after
-14 groups. The new enable path had +249.3 ps of setup at SS and +79.9 ps of
+sign-off run failed electrical on slew at three pins, passed 21 other
+groups, and did not finish. The new enable path had +249.3 ps of setup at SS and +79.9 ps of
 hold at FF on the placed top.
 
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
@@ -229,8 +230,8 @@ Every miss stands in `signoff/pending` with its figure; the records of
 
 - The top at main's RTL (the capture enable of ea21efc), `top-route-19`.
   Its sign-off run failed electrical on three slew pins, fed by nets that
-  the routed repair split half-way and that still miss 320 ps. The groups
-  after crossings and the own top checks have not run. The flow's final
+  the routed repair split half-way and that still miss 320 ps. Seven groups
+  did not end, and the own top checks have not run. The flow's final
   report shows a shift-mode hold miss at FF (-36.3 ps, 132 endpoints) from
   `adapt_in_data` to the library SRAMs' write data, which are not scan
   endpoints and which the shift plan of e1aecc6 leaves out.
