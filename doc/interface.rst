@@ -148,11 +148,11 @@ load starts. While a swap of one of its branches that was armed before the
 LOAD write is pending, the load waits and ``load_busy`` stays high.
 
 Swaps are armed by writing SWAP. An armed swap fires at the first slot start
-after it is armed and after any load of its branch has finished: the active
-banks of that branch load the shadow banks on the clk_f edge at which the
-slot's first sample reaches the coefficient multiply, in every partition at
-once. ACTIVE then shows the set of the last load of that branch since the
-reset, or zero if there was none.
+after it is armed and after any load of its branch written before it has
+finished: the active banks of that branch load the shadow banks on the clk_f
+edge at which the slot's first sample reaches the coefficient multiply, in
+every partition at once. ACTIVE then shows the set of the last load of that
+branch since the reset, or zero if there was none.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
