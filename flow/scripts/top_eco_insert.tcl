@@ -412,6 +412,105 @@ proc route_points { from to fractions } {
   return [lmap point $best { outside $point }]
 }
 
+# The points at the given fractions of the routed path of a net from the
+# wire vertex nearest one point to the vertex nearest another, and that
+# path's length, or an empty path where the net has no wire or the two are
+# not joined. Vias join wires at one point, so vertices are taken by their
+# place alone.
+proc wire_path { net from to fractions } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges {}
+  set last {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $last ne {} && $point ne $last } {
+        set length [distance $last $point]
+        dict lappend edges $last [list $point $length]
+        dict lappend edges $point [list $last $length]
+      }
+      set last $point
+    } elseif { $op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+               || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE } {
+      set last {}
+    }
+  }
+  if { [dict size $edges] == 0 } {
+    return {}
+  }
+  set ends {}
+  foreach target [list $from $to] {
+    set best {}
+    foreach vertex [dict keys $edges] {
+      if { $best eq {} || [distance $vertex $target] < [distance $best $target] } {
+        set best $vertex
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends start goal
+  # shortest path over the wire's vertices
+  set cost [dict create $start 0]
+  set back {}
+  set open [list $start]
+  set done {}
+  while { [llength $open] } {
+    set here [lindex [lsort -integer -index 1 [lmap vertex $open { list $vertex [dict get $cost $vertex] }]] 0 0]
+    set open [lsearch -all -inline -not -exact $open $here]
+    dict set done $here 1
+    if { $here eq $goal } {
+      break
+    }
+    foreach edge [dict get $edges $here] {
+      lassign $edge next length
+      if { [dict exists $done $next] } {
+        continue
+      }
+      set total [expr { [dict get $cost $here] + $length }]
+      if { ![dict exists $cost $next] || $total < [dict get $cost $next] } {
+        if { ![dict exists $cost $next] } {
+          lappend open $next
+        }
+        dict set cost $next $total
+        dict set back $next $here
+      }
+    }
+  }
+  if { ![dict exists $done $goal] } {
+    return {}
+  }
+  set path [list $goal]
+  while { [lindex $path 0] ne $start } {
+    set path [linsert $path 0 [dict get $back [lindex $path 0]]]
+  }
+  set length [dict get $cost $goal]
+  set points {}
+  foreach fraction $fractions {
+    set run [expr { $length * $fraction }]
+    set walked 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set leg [distance $a $b]
+      if { $walked + $leg >= $run } {
+        set part [expr { $leg ? double($run - $walked) / $leg : 0.0 }]
+        lappend points [list [expr { int([lindex $a 0] + $part * ([lindex $b 0] - [lindex $a 0])) }] \
+          [expr { int([lindex $a 1] + $part * ([lindex $b 1] - [lindex $a 1])) }]]
+        break
+      }
+      set walked [expr { $walked + $leg }]
+    }
+  }
+  return [list [lmap point $points { outside $point }] $length]
+}
+
 # a point inside a partition or SRAM moved 1 um past the block's nearest edge
 proc outside { point } {
   lassign $point x y
@@ -695,13 +794,19 @@ proc slew_loads { name entry } {
 }
 
 # Long nets near the slew limit, of at most TOP_ECO_SLEW_FANOUT loads: the
-# worst load and every load within TOP_ECO_SLEW_GROUP of it go behind one
-# cell half-way from the driver (net9055: three loads together, 145 um from
-# their driver). Both halves are long, so they take this pass's layers: in
+# worst load and every load within TOP_ECO_SLEW_GROUP of it go behind a
+# chain of cells spread evenly along the net's routed path from the driver
+# to the worst load, one cell for each TOP_ECO_SLEW_SPAN of that path past
+# the first, and at least one (net9055: three loads together, 145 um from
+# their driver). The pieces are long, so they take this pass's layers: in
 # top-route-19 the second pass routed the lower halves of four such splits
 # on M2 and M3, net10368's over 180 um of staircase for 90 um between its
 # ends, and their loads saw 306 to 366 ps at SS, the net's 338 ps before
-# the split.
+# the split. The cells follow the routed path rather than an L between the
+# ends: in top-route-21 net16932 ran 176 um round the west side of u_phase5,
+# its half-way point on the L fell inside u_phase5 and was moved to the
+# partition's south edge, and the upper piece, 90 um straight over the
+# partition, was routed 203 um round its east side to 338.9 ps at SS.
 set group_span [expr { int($::env(TOP_ECO_SLEW_GROUP) * [$block getDbUnitsPerMicron]) }]
 set split 0
 set long_nets {}
@@ -723,12 +828,34 @@ dict for {name entry} $slew {
       lappend group $load
     }
   }
-  set point [lindex [route_points [driver_point $net] [centre [lmap load $group { lrange $load 1 2 }]] {0.5}] 0]
-  incr number
-  insert_buffer -load_pins [lmap load $group { lindex $load 0 }] -buffer_cell $::env(TOP_ECO_SLEW_CELL) \
-    -location [location $point] -buffer_name eco_long_$number -net_name eco_long_net_$number
-  incr split
-  puts [format "ECO: net %s split at (%.1f, %.1f) for %d of its %d loads (%.1f ps at %s)" $name {*}[location $point] \
+  set from [driver_point $net]
+  set to [centre [lmap load $group { lrange $load 1 2 }]]
+  set span [ord::microns_to_dbu $::env(TOP_ECO_SLEW_SPAN)]
+  set path [wire_path $net $from $worst_point {0.5}]
+  if { $path eq {} } {
+    set length [distance $from $to]
+    set source "an L between its ends"
+  } else {
+    set length [lindex $path 1]
+    set source "its routed path"
+  }
+  set count [expr { max(1, int(ceil(double($length) / $span)) - 1) }]
+  set fractions {}
+  for { set i 1 } { $i <= $count } { incr i } {
+    lappend fractions [expr { double($i) / ($count + 1) }]
+  }
+  set points [expr { $path eq {} ? [route_points $from $to $fractions] : [lindex [wire_path $net $from $worst_point $fractions] 0] }]
+  # each cell goes in between the last one and the loads, so the chain runs
+  # from the driver in the order of the points
+  foreach point $points {
+    incr number
+    insert_buffer -load_pins [lmap load $group { lindex $load 0 }] -buffer_cell $::env(TOP_ECO_SLEW_CELL) \
+      -location [location $point] -buffer_name eco_long_$number -net_name eco_long_net_$number
+    incr split
+  }
+  puts [format "ECO: net %s split by %d cells along %s of %.1f um, at %s, for %d of its %d loads (%.1f ps at %s)" \
+    $name $count $source [ord::dbu_to_microns $length] \
+    [join [lmap point $points { format (%.1f,%.1f) {*}[location $point] }] " "] \
     [llength $group] [llength $loads] $value $corner]
 }
 puts "ECO: $split slew cells on long nets"

@@ -187,10 +187,15 @@ export TOP_ECO_FUNC_HOLD_MARGIN = 8
 export TOP_ECO_SETUP_LIST = 250
 # A slew net of more than 24 loads is split into groups of at most 24, each
 # behind a BUFx4f in the fastest flavour; a net of fewer loads has its worst
-# load and those within 20 um of it split off half-way from the driver.
+# load and those within 20 um of it split off behind cells spread along its
+# routed path, one for each 120 um of it past the first and at least one.
+# In top-route-21 the half-way points on an L between the ends fell inside
+# partitions and were moved to their edges, which left pieces of 0.3 to
+# 204 um of routed wire; the 204 um one reached 338.9 ps at SS.
 export TOP_ECO_SLEW_FANOUT = 24
 export TOP_ECO_FANOUT_CELL = BUFx4f_ASAP7_75t_SL
 export TOP_ECO_SLEW_GROUP = 20
+export TOP_ECO_SLEW_SPAN = 120
 # Move the drivers of clock nets over 55 ps at TT, 5 ps inside the 60 ps
 # that sign-off's clock check allows there.
 export TOP_ECO_CLOCK_SLEW = 60
