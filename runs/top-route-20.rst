@@ -138,7 +138,28 @@ checks and sign-off run of ``top-route-21`` and ended::
 The kernel's out-of-memory killer ended that tile's ``openroad.bin``
 (11.7 GB resident), before the other sign-off run was stopped;
 the routing group passed (5 of 5) in the first run on the same database.
-No whole sign-off run of this database has passed every group.
+
+A third ``signoff run signoff/thetford_dpd.toml -j 7`` on the same
+database, at commit 3a3c1f8, with the routed repair of ``top-route-22``
+(twelve threads, at lower priority) started beside it four minutes in,
+ended after 4,761 s::
+
+    PASS  electrical   13 of 13 items passed, 108 s
+    PASS  slack        36 of 36 items passed, 110 s
+    PASS  clocks       22 of 22 items passed, 534 s
+    PASS  gatesim      24 of 24 items passed, 587 s
+    PASS  lvs          7 of 7 items passed, 959 s
+    PASS  ir           2 of 2 items passed, 1402 s
+    PASS  routing      5 of 5 items passed, 1907 s
+    PASS  mutants      2 of 2 items passed, 2167 s
+    PASS  drc          3 of 3 items passed, 4761 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... power_mw=254.21 period_ns=0.90422 setup_slack_ns=0.017865 hold_slack_ns=0.011515 timed_endpoints=13204 exceptions=22 excepted_endpoints=718 max_delays_ns=14.521
+    SIGNOFF PASS thetford_dpd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is the first whole sign-off run of a top at the RTL of ea21efc to
+end SIGNOFF PASS. Its figures are those of the first run. The mutants
+group passed with three survivors noted, the three listed in the README.
 
 Own checks
 ~~~~~~~~~~
@@ -200,9 +221,9 @@ and ``top-route-18`` reused, because ea21efc changed the synthesized top.
 Open
 ----
 
-- Sign-off: one whole run that passes every group. The first run failed
-  the record group on a figure since renewed, the second the routing
-  group on a killed tile check.
+- Sign-off passed in the third whole run. The first failed the record
+  group on a figure since renewed, the second the routing group on a
+  killed tile check.
 - The clones of register roots (commit 0bb4242 pads each clone as a root
   of its own in the routed repair; run ``top-route-21``).
 - The partitions' clk_f and clk_q windows at SS and the clk_q insertion.
