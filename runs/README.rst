@@ -418,7 +418,7 @@ parasitics and ideal clocks.
      - partition +7.48 (sign-off); top +11.5 (sign-off); flat +7.5 (func and shift, FF); -25.5 (shift, FF, 93 endpoints) in the flow's final report
      - 0
      - 0 markers after the repair's route; sign-off DRC passed
-     - partition SIGNOFF PASS (28 groups); top SIGNOFF FAIL on the record group alone (``excepted_endpoints`` 718 against 694 recorded from the RTL before ea21efc), 29 groups passed; after renewal a second run FAIL on routing alone (a tile's rule check killed, exit -9, beside two other runs), 29 groups passed; own checks miss the SS skews of clk_f and clk_q (158.1 and 172.8 ps, four flops behind clones of register roots), windows and 12 budget groups
+     - partition SIGNOFF PASS (28 groups); top SIGNOFF FAIL on the record group alone (``excepted_endpoints`` 718 against 694 recorded from the RTL before ea21efc), 29 groups passed; after renewal a second run FAIL on routing alone (a tile's rule check killed, exit -9, beside two other runs), 29 groups passed; a third run at 3a3c1f8 SIGNOFF PASS (30 groups); own checks miss the SS skews of clk_f and clk_q (158.1 and 172.8 ps, four flops behind clones of register roots), windows and 12 budget groups
    * - ``top-route-21``
      - 0bb4242 (lead pads for clones of register roots), routed repair to final in a worktree on a copy of ``top-route-20``'s work folder, then ``make signoff-top-items``
      - ``thetford_dpd``
@@ -429,3 +429,13 @@ parasitics and ideal clocks.
      - 0
      - 0 markers after the repair's route
      - SIGNOFF not reached: electrical FAIL (slew at ``wire10222/A``, 338.9 ps); every skew and insertion target met (clk_f / clk_q skew 78.7 / 72.6 ps at SS); top clk_f and clk_q window 113.8 ps at SS, 7 partition clk_q windows and 13 budget groups missed
+   * - ``top-route-22``
+     - bf91d18 (long slew splits along the routed path), routed repair to final in a worktree on a copy of ``top-route-21``'s work folder, then ``make signoff-top-items``; a second sign-off run in the main work folder
+     - ``thetford_dpd``
+     - final (GDS); own checks; two whole sign-off runs
+     - +19.7 (sign-off); +13.6 (flat, func SS); -5.5 (clk_q, flow's final report with its 15% partition derate)
+     - -11.9 (flow's final report)
+     - +11.5 (sign-off); flat +7.5 (func and shift, FF); -25.8 (shift, FF, 98 endpoints) in the flow's final report
+     - 0
+     - 0 violations after the repair's route; sign-off DRC passed
+     - SIGNOFF PASS (30 groups) in the main work folder, after a first run in the worktree failed levels alone (no partition sign-off report there); every skew and insertion target met; own checks miss the top clk_f and clk_q window at SS (114.2 ps), 7 partition windows at SS and 13 budget groups; idle 14.7% at SS

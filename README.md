@@ -18,13 +18,18 @@ in `runs/images/top_route_7_clk_f.png`.
 ## State
 
 The design is not signed off, because no `make signoff` has yet ended with
-SIGNOFF PASS at both levels and every own check passing. The partition ended
-SIGNOFF PASS in `phase-signoff-4` and again, with the same figures, in the
-`make signoff` runs of `top-route-19` and `top-route-20`. The top ended
-SIGNOFF PASS in `release-1.0`, `top-route-9` and `top-route-16`, all built
-from the RTL before commit ea21efc. No top at the RTL of ea21efc has yet
-ended SIGNOFF PASS: `top-route-20` came within one group in each of its
-two sign-off runs (below).
+SIGNOFF PASS at both levels and every own check passing. Both levels at
+the RTL of commit ea21efc have ended SIGNOFF PASS, each in a whole run of
+its own: the partition in the `make signoff` runs of `top-route-19` and
+`top-route-20`, with the figures of `phase-signoff-4`, and the top in the
+third sign-off run of `top-route-20`'s database (30 groups; setup +17.9 ps,
+hold +11.5 ps; flow of d188e06) and in the second sign-off run of
+`top-route-22` (30 groups; setup +19.7 ps, hold +11.5 ps; flow of bf91d18, main's). The
+own checks of `top-route-22` meet flat timing in both modes, every skew
+and insertion target, idle power (14.7% at SS), the scan shift, SLVT and
+utilization, and miss the top's clk_f and clk_q window at SS (114.2 ps),
+seven partitions' clk_f and clk_q windows at SS (60.1 to 71.3 ps) and 13
+partition budget groups (`signoff/pending`).
 
 Commit ea21efc changed the capture buffer's SRAM write enable. The buffer is
 now written only from a capture's slot-start group on, and never at the clk_h
@@ -33,24 +38,12 @@ overwritten while a capture waited for its slot start and `rst_n` then
 cleared it. The change was taken into the layout by new runs of the top,
 not by an ECO on an older layout, so the tree holds no ECO script or patch
 for it. `top-route-19` rebuilt both levels at that RTL from an empty work
-folder, and `top-route-20` ran the routed repair of d188e06 and the later
-stages again on its routed databases. Its first sign-off run passed 29
-groups and failed the record group alone, on a figure recorded before
-ea21efc (`excepted_endpoints`, 718 against 694), which was then renewed
-with `signoff run --only exceptions --record`. Its second sign-off run
-passed 29 groups, the record group among them, and ended in error in the
-routing group, whose rule check on one tile the kernel ended for want of
-memory while three runs shared the machine; the same group passed in the
-first run. Its own checks meet flat
-timing in both modes, the scan shift, idle power (14.7% at SS), SLVT and
-utilization, and miss the clk_f and clk_q skews at SS (158.1 and 172.8 ps,
-four flops behind clones of register roots), the clk_f insertion at SS
-(597.5 ps), crossing windows and 12 partition budget groups.
-`top-route-21` ran the routed repair of 0bb4242, which pads those clones,
-on the same routed databases: every skew and insertion target is met
-there, but the slew stage left one pin over 320 ps (`wire10222/A`, 338.9
-ps at SS), so its sign-off run failed electrical, and it was stopped after
-13 groups.
+folder; `top-route-20`, `top-route-21` and `top-route-22` ran the routed
+repair and the later stages again on its routed databases, each with a
+change to the repair traced from the run before (run records).
+
+The figures of `top-route-22` come from commit bf91d18, on a work folder in
+which `make` at main found every stage of both levels up to date.
 
 ### Release 1.0
 
@@ -245,7 +238,20 @@ that take their clock from the lead ahead of the tree stage's pads.
 Commit 0bb4242 pads each clone as a root of its own in the routed repair;
 in `top-route-21` the clk_f and clk_q skews at SS came to 78.7 and 72.6
 ps and the clk_f insertion to 583.0 ps, and its sign-off failed electrical
-on the one slew pin that the split of net16932 left (338.9 ps).
+on the one slew pin that the split of net16932 left (338.9 ps). A third
+whole sign-off run of `top-route-20`'s database, with the renewed record,
+ended SIGNOFF PASS (30 groups).
+
+`top-route-22` ran the routed repair of bf91d18 on the same routed
+databases. The repair put a long net's split cell half-way along an L
+between its ends, and moved a point inside a partition to the partition's
+edge: in `top-route-21` that left pieces of 0.3 to 204 um of wire, and
+net16932's upper piece, straight across `u_phase5`, was routed 204 um
+round it. The cells now go along the net's own routed path, one for each
+120 um of it past the first; the pieces came out at 81 to 111 um, and the
+slew stage left no pin over the limit. Its sign-off run ended SIGNOFF PASS
+(30 groups), after a first run in its worktree failed the levels group
+alone for want of the partition's sign-off report there (run record).
 
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
 bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min),
@@ -254,51 +260,53 @@ cb4769f (25 min, beside the own checks of `top-route-18`), ea21efc
 (28 min, beside the partition's route of `top-route-19`), d188e06
 (32 min, beside the top's sign-off run of `top-route-20`) and 425a608
 (30 min, beside the second sign-off run of `top-route-20` and the own
-checks of `top-route-21`; the later commits change documents, run records
-and `signoff/pending` only).
+checks of `top-route-21`) and bf91d18 (30 min, beside the slew and final
+stages and the start of the sign-off run of `top-route-22`); the later commits change documents, run records
+and `signoff/pending` only.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-21`, `top-route-20`, `top-route-19`, `top-route-18`,
+`top-route-22`, `top-route-21`, `top-route-20`, `top-route-19`, `top-route-18`,
 `top-route-17`, `top-route-16`, `top-route-15`, `top-cts-8`,
 `top-route-14`, `top-route-13`, `top-cts-7`, `top-route-11`,
 `phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- The top at main's RTL and flow. `top-route-20` (d188e06): see *State*.
-  `top-route-21` (0bb4242) meets every skew and insertion target but fails
-  sign-off's electrical group on the slew of `wire10222/A` (338.9 ps at
-  SS), the load of the lower half of net16932, which the routed repair
-  splits once, half-way, and which took 203 um of wire over the
-  partitions for 90 um in `top-route-20`. Its scan shift passed, its power
-  simulation did not end, and its other sign-off groups did not run.
+- The top at main's RTL and flow is `top-route-22` (bf91d18): see
+  *State*. Its flow's final report, with the 15% derate on the partitions'
+  setup checks, gives clk_q -5.5 ps at SS from `u_swap.fired[1]`, which
+  the clone's pads made later; sign-off's slack group, which reads the
+  views as they are, passes.
 - The tree builder clones register roots next to far groups of their
   loads and feeds the clones from the lead ahead of the tree stage's
   pads. The routed repair pads the clones (0bb4242), at most eight pads
   each, which left `u_swap.fired[1]` 44 ps early at SS and the top's clk_f
-  and clk_q window at 113.8 ps in `top-route-21`; the tree stage itself
-  neither prevents the clones nor pads them.
+  and clk_q window at 113.8 ps in `top-route-21` and 114.2 ps in
+  `top-route-22`; the tree stage itself neither prevents the clones nor
+  pads them.
 - The clk_q pins of the partitions arrive later against their clk_f pins
   in the tree of `top-route-19` than in `top-route-16`'s (clk_q
-  insertion 632.1 ps at SS against 595.2 ps), and six partitions' clk_f and
-  clk_q windows miss 60 ps at SS (60.6 to 72.2 ps in `top-route-20`).
+  insertion 632.1 ps at SS against 595.2 ps), and six or seven partitions'
+  clk_f and clk_q windows miss 60 ps at SS (60.6 to 72.2 ps in
+  `top-route-20`, 60.1 to 71.3 ps in `top-route-22`).
 - The flow's final report, which reads the platform's clock gate views,
   gives the shift mode at FF a hold miss into the library SRAMs' write data
-  (-25.5 ps at 93 endpoints in `top-route-20`), which the own flat check
-  does not find (+7.5 ps).
+  (-25.5 ps at 93 endpoints in `top-route-20`, -25.8 ps at 98 in
+  `top-route-22`), which the own flat check does not find (+7.5 ps).
 - The top's clk_f and clk_h window at FF (63.0 and 68.2 ps in
   `top-route-17` and `top-route-18`; met in `top-route-20`, 52.9 ps):
   the ungated clk_h roots take no swaps, which would cost idle power on a
   never-gated clock.
-- Partition budget groups (12 in `top-route-20`, 15 in `top-route-18`): the `out_*` minimums at
-  `u_phase5` to `u_phase7` and the `ring_out_*` minimum at `u_phase7` are
+- Partition budget groups (13 in `top-route-22`, 12 in `top-route-20`): the `out_*` minimums at
+  `u_phase4` to `u_phase7` and the `ring_out_*` minimum at `u_phase7` are
   hold requirements of the top's capturing registers, which need min delay
   planned against the budget once those registers clock with the
   partitions; the ring hop from `u_phase3` to `u_phase4` (the two budgets
   add up to 830 of the 904 ps cycle and leave nothing for the 140 um hop)
   needs a partition rebuild; the `ring_in_*` maximum of `u_phase0`, the
   `rst_f` maximum of `u_phase4` and the `rst_f` minimums at FF miss in
-  `top-route-20` (`signoff/pending`).
+  `top-route-22` (`signoff/pending`); the `out_*` minimum of `u_phase4`
+  (-36.2 against -35 ps) is the one group that `top-route-20` met.
 - The tree stage pads the register leads against estimates that give them
   about twice their extracted capacitance; the drift grows with the lead's
   length (-38 to -47 ps on the `u_gather` leads, within 3 ps beside the
