@@ -248,8 +248,8 @@ between its ends, and moved a point inside a partition to the partition's
 edge: in `top-route-21` that left pieces of 0.3 to 204 um of wire, and
 net16932's upper piece, straight across `u_phase5`, was routed 204 um
 round it. The cells now go along the net's own routed path, one for each
-120 um of it past the first; the pieces came out at 81 to 111 um, and the
-slew stage left no pin over the limit. Its sign-off run ended SIGNOFF PASS
+120 um of it past the first; the pieces split along a routed path came
+out at 52 to 111 um, and the slew stage left no pin over the limit. Its sign-off run ended SIGNOFF PASS
 (30 groups), after a first run in its worktree failed the levels group
 alone for want of the partition's sign-off report there (run record).
 
@@ -258,11 +258,11 @@ bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min),
 7a308d5 (22 min, beside the routed repair of `top-route-18` and the sign-off of `top-route-17`)
 cb4769f (25 min, beside the own checks of `top-route-18`), ea21efc
 (28 min, beside the partition's route of `top-route-19`), d188e06
-(32 min, beside the top's sign-off run of `top-route-20`) and 425a608
+(32 min, beside the top's sign-off run of `top-route-20`), 425a608
 (30 min, beside the second sign-off run of `top-route-20` and the own
 checks of `top-route-21`) and bf91d18 (30 min, beside the slew and final
-stages and the start of the sign-off run of `top-route-22`); the later commits change documents, run records
-and `signoff/pending` only.
+stages and the start of the sign-off run of `top-route-22`); the later
+commits change documents, run records and `signoff/pending` only.
 
 ## Open items
 
