@@ -26,8 +26,7 @@ the release bars. The hand-off views of the release come from that run
 
 Since the release the capture buffer's SRAM enables take ``up_valid`` and
 ``up_slot``, so that the buffer is written only by a capture that has
-started. The top laid out with that change (run record *top-route-19*) is
-not signed off, and every top figure in this guide is of the earlier RTL.
+started. Every top figure in this guide is of release 1.0's RTL.
 
 Block outline
 -------------

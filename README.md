@@ -31,16 +31,8 @@ utilization, and miss the top's clk_f and clk_q window at SS (114.2 ps),
 seven partitions' clk_f and clk_q windows at SS (60.1 to 71.3 ps) and 13
 partition budget groups (`signoff/pending`).
 
-Commit ea21efc changed the capture buffer's SRAM write enable. The buffer is
-now written only from a capture's slot-start group on, and never at the clk_h
-edge at which the clk_h reset acts, after a bench sequence showed address 0
-overwritten while a capture waited for its slot start and `rst_n` then
-cleared it. The change was taken into the layout by new runs of the top,
-not by an ECO on an older layout, so the tree holds no ECO script or patch
-for it. `top-route-19` rebuilt both levels at that RTL from an empty work
-folder; `top-route-20`, `top-route-21` and `top-route-22` ran the routed
-repair and the later stages again on its routed databases, each with a
-change to the repair traced from the run before (run records).
+The top at main's RTL was laid out by new runs, not by an ECO, so the tree
+holds no ECO script or patch for it.
 
 The figures of `top-route-22` come from commit bf91d18, on a work folder in
 which `make` at main found every stage of both levels up to date.
@@ -189,7 +181,7 @@ change at SS. It meets every skew and insertion target and the flat hold,
 and passes sign-off's clock group, but a plan fault padded DAC data inputs
 against the shift mode's setup slack and broke setup there (-19.4 ps at
 sign-off). The fix (e1aecc6) has been run only as far as the insert step's
-counting. Figures of main's latest runs, against the release:
+counting. Figures of `top-route-16` to `top-route-18`, against the release:
 
 | target | limit | `release-1.0` | `top-route-16` | `top-route-17` | `top-route-18` |
 |---|---|---|---|---|---|
