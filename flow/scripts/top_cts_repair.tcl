@@ -7,6 +7,14 @@ set ::pad_count 0
 # supply the builder's buffers
 global_connect
 
+# Release the register roots that the setup hook held for the builder, and
+# count any copy of a root that the builder made all the same.
+foreach root $::register_roots {
+  $root setPlacementStatus PLACED
+}
+set copies [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^clone_[0-9]+_registers_}]
+puts "Register roots released: [llength $::register_roots]; copies of register roots: [llength $copies] $copies"
+
 # drop tie cells left without loads
 source $::env(PROJECT_SCRIPTS)/remove_dead_ties.tcl
 

@@ -6,6 +6,7 @@ set ::clock_roots {}
 set ::register_members {}
 set ::clock_path_cells {}
 set ::clock_path_nets {}
+set ::register_roots {}
 
 # estimate clock wires on M5
 set_wire_rc -clock -layer M5
@@ -91,9 +92,24 @@ proc lead_path { from to } {
   return [list $from [list $corridor $y0] [list $corridor $y1] $to]
 }
 
-# Lead a net through repeaters, one every TOP_TRUNK_STEP um along its path,
-# and return the net at the far end.
-proc lead_net { prefix net from to } {
+# length in um of a lead's path
+proc lead_length { from to } {
+  set points [lead_path $from $to]
+  set length 0.0
+  foreach start [lrange $points 0 end-1] finish [lrange $points 1 end] {
+    set length [expr { $length + abs([lindex $finish 0] - [lindex $start 0]) + abs([lindex $finish 1] - [lindex $start 1]) }]
+  }
+  return $length
+}
+
+# repeaters for a lead of some length, one every TOP_TRUNK_STEP um
+proc lead_count { length } {
+  return [expr { max(0, int(ceil($length / $::env(TOP_TRUNK_STEP))) - 1) }]
+}
+
+# Lead a net through repeaters spread evenly along its path, by default one
+# every TOP_TRUNK_STEP um, and return the net at the far end.
+proc lead_net { prefix net from to { count "" } } {
   set points [lead_path $from $to]
   set legs {}
   set length 0.0
@@ -102,7 +118,9 @@ proc lead_net { prefix net from to } {
     lappend legs [list $start $finish $leg]
     set length [expr { $length + $leg }]
   }
-  set count [expr { max(0, int(ceil($length / $::env(TOP_TRUNK_STEP))) - 1) }]
+  if { $count eq "" } {
+    set count [lead_count $length]
+  }
   for { set index 1 } { $index <= $count } { incr index } {
     set distance [expr { $length * $index / ($count + 1) }]
     foreach leg $legs {
@@ -143,7 +161,8 @@ proc leaf_buffers { prefix pins } {
 # Build a matched trunk from a root net to the partition pins of one clock.
 # Each row's two leaves are fed from a tap in the channel that is equally
 # far from both, and rows are paired upwards, each parent midway between
-# its children, so that every pin sees the same wire and cells.
+# its children, so that every pin sees the same wire and cells. The lead
+# from the root to the trunk's centre is left to lead_trunks.
 proc build_trunk { clock net driver_point pins offset { prefix "" } } {
   if { $prefix eq "" } {
     set prefix trunk_$clock
@@ -202,9 +221,30 @@ proc build_trunk { clock net driver_point pins offset { prefix "" } } {
   feed $root $net
   set root_net [clock_net ${prefix}_root]
   drive $root $root_net
-  feed $center [lead_net $prefix $root_net $driver_point [list $x $center_y]]
+  lappend ::trunk_leads [list $prefix $root_net $driver_point [list $x $center_y] $center]
   puts [format "Trunk %s: %d pins, centre at %.1f %.1f um" $clock [llength $pins] $x $center_y]
   return $root
+}
+
+# Lead every trunk's root to its centre through the same number of
+# repeaters, the count of the longest lead, so that the clocks see the same
+# cells up to the partitions. Counted lead by lead, two leads a few um apart
+# in length can differ by one repeater, and the lead with the fewer and
+# longer wires then loses more delay to the routed wire than the placement
+# estimate that the trunk alignment pads are set by.
+set ::trunk_leads {}
+proc lead_trunks { } {
+  set lengths [lmap lead $::trunk_leads { lead_length [lindex $lead 2] [lindex $lead 3] }]
+  if { ![llength $lengths] } {
+    return
+  }
+  set count [lead_count [tcl::mathfunc::max {*}$lengths]]
+  foreach lead $::trunk_leads {
+    lassign $lead prefix root_net from to center
+    feed $center [lead_net $prefix $root_net $from $to $count]
+  }
+  puts [format "Trunk leads: %d repeaters each, paths of %.1f to %.1f um" $count \
+    [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 }
 
 # Build a branch from a root net to a group of SRAM clock pins, with one
@@ -254,6 +294,7 @@ proc build_register_root { name net driver_point iterms } {
   set x [mean $xs]
   set y [mean $ys]
   set center [clock_buffer ${prefix}_root $::env(TOP_TRUNK_CELL) $x $y]
+  lappend ::register_roots $center
   set register_net [odb::dbNet_create $::block $prefix]
   $register_net setSigType CLOCK
   foreach iterm $iterms {
@@ -610,6 +651,8 @@ foreach entry $roots {
   }
 }
 
+lead_trunks
+
 # Lead each clock port that feeds registers alone to its registers' units
 set sources {}
 foreach clock [all_clocks] {
@@ -682,6 +725,21 @@ foreach bterm [$::block getBTerms] {
 
 # supply the new buffers
 global_connect
+
+# Legalize the new buffers and hold each register root in place for the
+# builder. The builder copies the driver of a clock net whose loads lie in
+# groups far apart, unless that driver is fixed, and feeds each copy from
+# the driver's own input: a copy of a register root would take its flops
+# off the root, ahead of the pads that the repair hook puts in at the root.
+# The repair hook releases the roots.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach root $::register_roots {
+  $root setPlacementStatus FIRM
+}
+puts "Register roots held for the builder: [llength $::register_roots]"
 
 # Give the builder every clock net with registers behind it, except the
 # built ones and the clock unit's own, so that it leaves the trunks alone.

@@ -797,16 +797,12 @@ proc slew_loads { name entry } {
 # worst load and every load within TOP_ECO_SLEW_GROUP of it go behind a
 # chain of cells spread evenly along the net's routed path from the driver
 # to the worst load, one cell for each TOP_ECO_SLEW_SPAN of that path past
-# the first, and at least one (net9055: three loads together, 145 um from
-# their driver). The pieces are long, so they take this pass's layers: in
-# top-route-19 the second pass routed the lower halves of four such splits
-# on M2 and M3, net10368's over 180 um of staircase for 90 um between its
-# ends, and their loads saw 306 to 366 ps at SS, the net's 338 ps before
-# the split. The cells follow the routed path rather than an L between the
-# ends: in top-route-21 net16932 ran 176 um round the west side of u_phase5,
-# its half-way point on the L fell inside u_phase5 and was moved to the
-# partition's south edge, and the upper piece, 90 um straight over the
-# partition, was routed 203 um round its east side to 338.9 ps at SS.
+# the first, and at least one. The pieces are long, so they take this
+# pass's layers, because on M2 and M3 the router makes long staircases of
+# them. The cells follow the routed path rather than an L between the ends,
+# because a point on the L can fall inside a partition, and a cell moved to
+# the partition's edge leaves one piece short and the other routed round
+# the partition.
 set group_span [expr { int($::env(TOP_ECO_SLEW_GROUP) * [$block getDbUnitsPerMicron]) }]
 set split 0
 set long_nets {}

@@ -267,13 +267,10 @@ proc lead_root { inst } {
     if { $driver eq "" } {
       return ""
     }
-    # The tree step's clock gate cloning can copy a root next to a far
-    # group of its loads, fed from the lead ahead of the tree step's pads:
-    # in top-route-20 clone_1_registers_clk_q_u_capture_root took two flops
-    # off its root's lead at u_capture_repeater_4, 144 um from the root,
-    # and u_capture.arm_held clocked at 416.3 ps at SS, against 579.2 ps
-    # at the partitions' clk_q flops. A clone is a root of its own here,
-    # padded for its own flops.
+    # A copy of a register root, which the tree step's builder makes of a
+    # driver that is not fixed, is fed from the lead ahead of the root's
+    # pads, so it counts as a root of its own here, padded for its own
+    # flops. The tree step holds the roots fixed, so none is expected.
     if { [regexp {^(clone_[0-9]+_)?registers_.*_root$} [$driver getName]] } {
       return [$driver getName]
     }

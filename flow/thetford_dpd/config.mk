@@ -188,10 +188,8 @@ export TOP_ECO_SETUP_LIST = 250
 # A slew net of more than 24 loads is split into groups of at most 24, each
 # behind a BUFx4f in the fastest flavour; a net of fewer loads has its worst
 # load and those within 20 um of it split off behind cells spread along its
-# routed path, one for each 120 um of it past the first and at least one.
-# In top-route-21 the half-way points on an L between the ends fell inside
-# partitions and were moved to their edges, which left pieces of 0.3 to
-# 204 um of routed wire; the 204 um one reached 338.9 ps at SS.
+# routed path, one for each 120 um of it past the first and at least one,
+# because a point between the net's ends can fall inside a partition.
 export TOP_ECO_SLEW_FANOUT = 24
 export TOP_ECO_FANOUT_CELL = BUFx4f_ASAP7_75t_SL
 export TOP_ECO_SLEW_GROUP = 20
