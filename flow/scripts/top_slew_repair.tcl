@@ -108,4 +108,70 @@ for { set round 1 } { $round <= 2 } { incr round } {
 }
 puts [format "Slew after repair: %d pins over %.0f ps, worst slack %.1f ps, hold %.1f ps, %d swaps" \
   [sta::max_slew_violation_count] $limit [sta::max_slew_check_slack] [sta::worst_slack -min] [dict size $swaps]]
+
+# Swap data cells of the setup paths short of TOP_ECO_SETUP_TARGET to the
+# next faster flavour, from the endpoint back, one cell a path and round,
+# because the routed repair swaps for setup before it adds its hold and
+# slew cells, and those can leave a path short again. A swap is kept only
+# where its endpoint gains and the worst hold slack does not fall.
+proc short_setup_paths { } {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::env(TOP_ECO_SETUP_TARGET)] {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if { ![$master isBlock] && [$master findMTerm CLK] eq "NULL" && ![$inst isDoNotTouch]
+           && [lsearch -exact $cells $inst] < 0 } {
+        lappend cells $inst
+      }
+    }
+    lappend found [list [get_property $path endpoint] $cells]
+  }
+  return $found
+}
+set setup_swaps 0
+puts [format "Setup before swaps: worst slack %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+for { set round 1 } { $round <= $::env(TOP_ECO_ROUNDS) } { incr round } {
+  set paths [short_setup_paths]
+  set changed 0
+  foreach entry $paths {
+    lassign $entry endpoint cells
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set other ""
+      foreach {from to} $faster {
+        if { $other eq "" && [string match *$from [$master getName]] } {
+          set other [[ord::get_db] findMaster [string range [$master getName] 0 end-[string length $from]]$to]
+        }
+      }
+      if { $other eq "" || $other eq "NULL" } {
+        continue
+      }
+      set slack [get_property $endpoint slack_max]
+      set hold [sta::worst_slack -min]
+      $inst swapMaster $other
+      if { [get_property $endpoint slack_max] <= $slack || [sta::worst_slack -min] < $hold } {
+        $inst swapMaster $master
+        continue
+      }
+      puts [format "Setup: %s %s to %s for %s (%.1f ps before)" [$inst getName] [$master getName] \
+        [$other getName] [get_full_name $endpoint] $slack]
+      incr changed
+      break
+    }
+  }
+  incr setup_swaps $changed
+  puts "Setup round $round: [llength $paths] paths short of $::env(TOP_ECO_SETUP_TARGET) ps, $changed cells swapped"
+  if { !$changed } {
+    break
+  }
+}
+puts [format "Setup after swaps: worst slack %.1f ps, hold %.1f ps, %d swaps" [sta::worst_slack -max] \
+  [sta::worst_slack -min] $setup_swaps]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
