@@ -439,3 +439,13 @@ parasitics and ideal clocks.
      - 0
      - 0 violations after the repair's route; sign-off DRC passed
      - SIGNOFF PASS (30 groups) in the main work folder, after a first run in the worktree failed levels alone (no partition sign-off report there); every skew and insertion target met; own checks miss the top clk_f and clk_q window at SS (114.2 ps), 7 partition windows at SS and 13 budget groups; idle 14.7% at SS
+   * - ``top-route-23``
+     - 7f03ca6 (register roots held for the tree builder, matched trunk leads), ``make top-final`` from the tree stage in the main work folder; 8015df8 (setup swaps in the slew stage), slew and final again; ``make signoff-top-items`` after each
+     - ``thetford_dpd``
+     - final (GDS); own checks; two sign-off runs, the first stopped after its slack group
+     - +10.1 (sign-off, second run); -38.2 (sign-off, first run); +10.1 (flat, func SS and flow's final report)
+     - 0.0 (flow's final report)
+     - +8.7 (sign-off); flat +7.5 (func and shift, FF); +8.7 (shift, FF) in the flow's final report
+     - 0
+     - 0 violations after the repair's route; sign-off DRC passed
+     - SIGNOFF PASS (30 groups) in the second run; no copy of a register root; every clk_f and clk_q window met (top 54.3 ps, partitions 52.0 ps at most, SS); own checks miss the ``u_phase5`` clk_f and clk_h window at FF (60.3 ps), the clk_f insertion at SS (598.5 ps) and 15 budget groups; idle 14.5% at SS

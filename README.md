@@ -22,20 +22,23 @@ SIGNOFF PASS at both levels and every own check passing. Both levels at
 the RTL of commit ea21efc have ended SIGNOFF PASS, each in a whole run of
 its own: the partition in the `make signoff` runs of `top-route-19` and
 `top-route-20`, with the figures of `phase-signoff-4`, and the top in the
-third sign-off run of `top-route-20`'s database (30 groups; setup +17.9 ps,
-hold +11.5 ps; flow of d188e06) and in the second sign-off run of
-`top-route-22` (30 groups; setup +19.7 ps, hold +11.5 ps; flow of bf91d18, main's). The
-own checks of `top-route-22` meet flat timing in both modes, every skew
-and insertion target, idle power (14.7% at SS), the scan shift, SLVT and
-utilization, and miss the top's clk_f and clk_q window at SS (114.2 ps),
-seven partitions' clk_f and clk_q windows at SS (60.1 to 71.3 ps) and 13
-partition budget groups (`signoff/pending`).
+third sign-off run of `top-route-20`'s database (flow of d188e06), in the
+second sign-off run of `top-route-22` (flow of bf91d18) and in the second
+sign-off run of `top-route-23` (30 groups; setup +10.1 ps, hold +8.7 ps; flow
+of 8015df8, main's). The own checks of `top-route-23` meet flat timing in
+both modes, every clk_f and clk_q crossing window, every skew target, the
+clk_h and clk_q insertion, idle power (14.5% at SS), the scan shift, SLVT and
+utilization, and miss the clk_f and clk_h window of `u_phase5` at FF
+(60.3 ps), the clk_f insertion at SS (598.5 ps) and 15 partition budget
+groups (`signoff/pending`). `top-route-22` met those two, and missed 13
+groups and the clk_f and clk_q windows of the top and seven partitions.
 
 The top at main's RTL was laid out by new runs, not by an ECO, so the tree
 holds no ECO script or patch for it.
 
-The figures of `top-route-22` come from commit bf91d18, on a work folder in
-which `make` at main found every stage of both levels up to date.
+The figures of `top-route-23` come from commit 8015df8, in the main work
+folder, in which `make` at main found every stage of both levels up to
+date.
 
 ### Release 1.0
 
@@ -245,6 +248,22 @@ out at 52 to 111 um, and the slew stage left no pin over the limit. Its sign-off
 (30 groups), after a first run in its worktree failed the levels group
 alone for want of the partition's sign-off report there (run record).
 
+`top-route-23` ran main's flow from the tree stage on, at 7f03ca6. The
+tree stage now holds the register roots fixed while the builder runs,
+because the builder copies the driver of a clock net whose loads lie in
+groups far apart unless that driver is fixed, and feeds the copy from the
+lead ahead of the root's pads; and it leads the three partition trunks
+through the same number of repeaters, where `top-route-19`'s clk_q lead
+had one fewer and came 26 to 38 ps slower at SS once routed. The builder
+made no copy, and every clk_f and clk_q window is met (54.3 ps at the top,
+52.0 ps at most in a partition, at SS). The first sign-off run failed
+slack on the path to `u_swap.fired[1]` (-38.2 ps at SS), behind hold
+cells of the global-route repair; the slew stage of 8015df8 swaps data
+cells of setup paths under 10 ps after the routed repair's cells, and the
+second sign-off run ended SIGNOFF PASS (30 groups). The own checks miss the clk_f and
+clk_h window of `u_phase5` at FF and the clk_f insertion at SS, both met
+by `top-route-22`, and 15 budget groups against its 13.
+
 `.ci/run` passed on clean checkouts of a239159 (22 min), 19fade7 (21 min),
 bae7dd9 (17 min), 5fb49c2 (18 min), 495c157 (23 min), 6967bc3 (25 min),
 7a308d5 (22 min, beside the routed repair of `top-route-18` and the sign-off of `top-route-17`)
@@ -252,53 +271,56 @@ cb4769f (25 min, beside the own checks of `top-route-18`), ea21efc
 (28 min, beside the partition's route of `top-route-19`), d188e06
 (32 min, beside the top's sign-off run of `top-route-20`), 425a608
 (30 min, beside the second sign-off run of `top-route-20` and the own
-checks of `top-route-21`) and bf91d18 (30 min, beside the slew and final
-stages and the start of the sign-off run of `top-route-22`); the later
-commits change documents, run records and `signoff/pending` only.
+checks of `top-route-21`), bf91d18 (30 min, beside the slew and final
+stages and the start of the sign-off run of `top-route-22`), 7f03ca6 (29
+min, beside the tree and route stages of `top-route-23`) and 8015df8 (22
+min, beside its final stage and second sign-off run); the later commits
+change documents, run records and `signoff/pending` only.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure; the records of
-`top-route-22`, `top-route-21`, `top-route-20`, `top-route-19`, `top-route-18`,
+`top-route-23`, `top-route-22`, `top-route-21`, `top-route-20`, `top-route-19`, `top-route-18`,
 `top-route-17`, `top-route-16`, `top-route-15`, `top-cts-8`,
 `top-route-14`, `top-route-13`, `top-cts-7`, `top-route-11`,
 `phase-signoff-4` and *top-route-8 traced* give the causes.
 
-- The top at main's RTL and flow is `top-route-22` (bf91d18): see
-  *State*. Its flow's final report, with the 15% derate on the partitions'
-  setup checks, gives clk_q -5.5 ps at SS from `u_swap.fired[1]`, which
-  the clone's pads made later; sign-off's slack group, which reads the
-  views as they are, passes.
-- The tree builder clones register roots next to far groups of their
-  loads and feeds the clones from the lead ahead of the tree stage's
-  pads. The routed repair pads the clones (0bb4242), at most eight pads
-  each, which left `u_swap.fired[1]` 44 ps early at SS and the top's clk_f
-  and clk_q window at 113.8 ps in `top-route-21` and 114.2 ps in
-  `top-route-22`; the tree stage itself neither prevents the clones nor
-  pads them.
-- The clk_q pins of the partitions arrive later against their clk_f pins
-  in the tree of `top-route-19` than in `top-route-16`'s (clk_q
-  insertion 632.1 ps at SS against 595.2 ps), and six or seven partitions'
-  clk_f and clk_q windows miss 60 ps at SS (60.6 to 72.2 ps in
-  `top-route-20`, 60.1 to 71.3 ps in `top-route-22`).
+- The top at main's RTL and flow is `top-route-23` (8015df8): see
+  *State*. The partitions' clk_f pins arrive later than in `top-route-22`
+  (400.3 against 376.0 ps mean at SS, 287.4 against 266.7 ps at FF, in
+  the flow's final reports), which
+  sets the clk_f and clk_h window of `u_phase5` at FF (60.3 ps) and, with
+  the routed repair's lead pads, which aim the top's registers at the
+  partitions' flops, and its window pad at `u_gather.delay_b_f[0]`, the
+  clk_f insertion at SS (598.5 ps); the cause is not traced.
+- The clk_q trunk lead, on the same cells as the clk_f lead, still runs
+  11.7 ps slower at SS once routed (`top-route-23`).
+- The routed repair's clock buffer moves leave the builder's dummy loads
+  where they were: `clkload59` sits 90 um from its moved driver, with
+  257.7 ps at its input at SS.
+- The global-route repair puts hold cells in against the tree stage's
+  register arrivals, which the routed repair's lead pads later move; the
+  slew stage's setup swaps take up what that costs on setup paths
+  (13 swaps in `top-route-23`).
 - The flow's final report, which reads the platform's clock gate views,
-  gives the shift mode at FF a hold miss into the library SRAMs' write data
+  gave the shift mode at FF a hold miss into the library SRAMs' write data
   (-25.5 ps at 93 endpoints in `top-route-20`, -25.8 ps at 98 in
-  `top-route-22`), which the own flat check does not find (+7.5 ps).
+  `top-route-22`), which the own flat check did not find (+7.5 ps); in
+  `top-route-23` it gives +8.7 ps. The difference is not traced.
 - The top's clk_f and clk_h window at FF (63.0 and 68.2 ps in
-  `top-route-17` and `top-route-18`; met in `top-route-20`, 52.9 ps):
-  the ungated clk_h roots take no swaps, which would cost idle power on a
-  never-gated clock.
-- Partition budget groups (13 in `top-route-22`, 12 in `top-route-20`): the `out_*` minimums at
-  `u_phase4` to `u_phase7` and the `ring_out_*` minimum at `u_phase7` are
-  hold requirements of the top's capturing registers, which need min delay
-  planned against the budget once those registers clock with the
-  partitions; the ring hop from `u_phase3` to `u_phase4` (the two budgets
-  add up to 830 of the 904 ps cycle and leave nothing for the 140 um hop)
-  needs a partition rebuild; the `ring_in_*` maximum of `u_phase0`, the
-  `rst_f` maximum of `u_phase4` and the `rst_f` minimums at FF miss in
-  `top-route-22` (`signoff/pending`); the `out_*` minimum of `u_phase4`
-  (-36.2 against -35 ps) is the one group that `top-route-20` met.
+  `top-route-17` and `top-route-18`; met in `top-route-20` and later,
+  55.6 ps in `top-route-23`): the ungated clk_h roots take no swaps,
+  which would cost idle power on a never-gated clock.
+- Partition budget groups (15 in `top-route-23`, 13 in `top-route-22`):
+  the `out_*` minimums at `u_phase4` to `u_phase7` are hold requirements of
+  the top's capturing registers, which need min delay planned against the
+  budget once those registers clock with the partitions; the ring hop from
+  `u_phase3` to `u_phase4` (the two budgets add up to 830 of the 904 ps
+  cycle and leave nothing for the 140 um hop) needs a partition rebuild;
+  the `ring_in_*` maximum of `u_phase0`, the `in_data`/`in_valid` maximum
+  of `u_phase4`, the `rst_f` minimums at FF of six partitions and the
+  `ctl_take` minimum of `u_phase2` miss in `top-route-23`
+  (`signoff/pending`).
 - The tree stage pads the register leads against estimates that give them
   about twice their extracted capacitance; the drift grows with the lead's
   length (-38 to -47 ps on the `u_gather` leads, within 3 ps beside the
