@@ -35,12 +35,14 @@ SS (ps)                         clk_f        clk_h        clk_q
 trunk root output               124.7        119.9        127.2
 lead repeaters                  2            2            1
 trunk centre (``node_1_0``)     229.6        212.6        258.0
-partition pin                   378.9        340.3        401.3
+leaf output (``leaf_6``)        378.9        340.3        401.3
 ==============================  ===========  ===========  ===========
 
 The setup hook counted each lead's repeaters from its own length, one per
-120 um: the clk_q lead's path was 237 um and took one repeater, those of
-clk_f and clk_h were 242 um and took two. Its two legs of some 118 um came
+120 um, and the clk_q lead took one repeater where those of clk_f and
+clk_h took two: on the same placement, this run's tree stage reports lead
+paths of 239.8 to 244.9 um, about the 240 um at which a second repeater
+starts. Its two legs of some 118 um came
 out 26 to 38 ps slower at SS from root to centre than the others' three
 legs, after the repair hook had aligned the trunks on placement estimates,
 and set the partitions' clk_q pins late against their clk_f pins.
